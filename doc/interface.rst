@@ -1,0 +1,198 @@
+Qujing-FECRX interface
+======================
+
+Qujing-FECRX sits between the frame aligner and the ODU demapper of an OTU1 framer. It takes
+aligned frames as 32-bit words on the line stream, corrects them in GFEC or EFEC mode, and
+delivers every whole frame on the client stream a fixed number of cycles later. Software sets
+the mode and reads per-frame counts over an AXI4-Lite slave. This document gives what is seen
+at the ports and registers, and is the reference for the testbench.
+
+Ports
+-----
+
+======================  =====  =====  ==========================================================
+Port                    Dir    Width  Function
+======================  =====  =====  ==========================================================
+core_clk                in     1      Core clock, 83.31 MHz (12.003 ns)
+core_rst_n              in     1      Core reset, active low, asynchronous assert
+line_valid              in     1      A line word is present
+line_frame_start        in     1      The word is word 0 of a frame
+line_data               in     32     Line word, bit 31 first on the line
+client_valid            out    1      A client word is present
+client_frame_start      out    1      The word is word 0 of a delivered frame
+client_data             out    32     Corrected word
+s_axi_*                 --     --     AXI4-Lite slave, 8-bit byte address, 32-bit data
+irq                     out    1      Interrupt, active high, in the axi_clk domain
+axi_clk                 in     1      AXI clock, 41.66 MHz, synchronous to core_clk at half rate
+axi_rst_n               in     1      AXI reset, active low, asynchronous assert
+scan_en                 in     1      Scan shift enable (0 in functional use)
+scan_mode               in     1      Scan test mode (0 in functional use)
+scan_in                 in     16     Scan chain inputs
+scan_out                out    16     Scan chain outputs
+======================  =====  =====  ==========================================================
+
+All line and client signals are in the core_clk domain. The rising edges of axi_clk coincide
+with every second rising edge of core_clk. Inputs are sampled at the rising edge of their clock,
+and outputs change just after it.
+
+Frame format
+------------
+
+A frame is 4 rows of 1,020 words, 4,080 words in all, one frame every 4,080 cycles when the line
+runs without gaps. Word c of row r is frame word w = 1020 r + c and carries row bytes 4c to 4c+3,
+the first byte in bits 31:24. Words 0 to 955 of a row hold overhead and payload, and words 956
+to 1019 are the FEC area. The codes in each mode are defined in the plan.
+
+The line stream
+---------------
+
+A frame is accepted when line_frame_start is high with line_valid on its word 0, and the
+4,079 words that follow arrive with line_valid high in consecutive cycles and without a
+further line_frame_start. line_frame_start is ignored while line_valid is low. The block never
+stalls the line.
+
+The block takes the mode at the start of each frame from CONTROL.MODE, and the frame keeps that
+mode through decoding and delivery. A change of CONTROL.MODE therefore applies to frames that start
+after it.
+
+Broken frames are handled as follows.
+
+============================  ==================================================================
+Event                         Outcome
+============================  ==================================================================
+Early start                   A start arrives inside a frame. The cut frame is lost. The new
+                              frame begins with that word.
+Valid drop                    line_valid is low inside a frame. The frame is lost, and the block
+                              waits for the next start.
+Late start                    After word 4,079 of a frame, a valid word arrives without a start.
+                              One frame is counted lost, and the block ignores words until the
+                              next start.
+Idle                          line_valid low between frames is not an error.
+============================  ==================================================================
+
+A lost frame is never delivered and is counted in FRAMES_LOST. Its errors and corrections never
+reach the counts, and its stage-two state is discarded, so frames before and after it are decoded
+as if it had not been there.
+
+The client stream
+-----------------
+
+Word w of an accepted frame that is presented on the line in cycle n appears on the client
+outputs in cycle n + L. L is 2,048 cycles for a GFEC frame and 4,544 cycles for an EFEC frame.
+client_valid is high over the 4,080 words of each delivered frame and low everywhere else, and
+client_frame_start is high with word 0. The client stream carries whole frames only, with one
+exception given below. client_data is undefined while client_valid is low.
+
+EFEC frames take longer than GFEC frames, so the first GFEC frames after an EFEC frame could
+overlap it at the client. A GFEC frame whose first word would leave before the last word of an
+earlier EFEC frame has left is dropped. It is counted in FRAMES_DROPPED, and client_valid stays
+low over it. With back-to-back frames this drops exactly the first GFEC frame after an EFEC frame.
+A change from GFEC to EFEC never drops a frame, and client_valid is low for 2,496 cycles between
+the two.
+
+A GFEC frame leaves the block before it has fully arrived. If such a frame is broken after its
+word 0 has left, client_valid falls 4 cycles after the cycle in which the breaking word was on
+the line, stays low until the next delivered frame, and the frame counts as lost. The demapper
+therefore sees a frame that ends early without its last word, and must discard it. A frame broken
+before its word 0 has left is not seen at all.
+
+Corrections and counts
+----------------------
+
+The block corrects every position of a frame, the FEC area included, and passes an uncorrectable
+codeword unchanged. In EFEC, stage two corrects as words leave, so a stage-two codeword that
+proves uncorrectable at the end of the frame may already have had bits flipped. Those bits are
+counted as corrections, and the codeword is counted uncorrectable.
+
+Each delivered frame gives three counts, latched together into the count registers when its last
+word has left.
+
+====================  ==========================================================================
+Count                 Meaning
+====================  ==========================================================================
+CORRECTED_ONES        Bits received as 1 and delivered as 0
+CORRECTED_ZEROS       Bits received as 0 and delivered as 1
+UNCORRECTABLE         Uncorrectable RS codewords (GFEC, at most 64), or uncorrectable stage-one
+                      lanes plus stage-two codewords (EFEC, at most 256)
+====================  ==========================================================================
+
+In EFEC a bit flipped by both stages is counted once by each stage. The counts saturate at
+65,535.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses that are multiples of four. Unlisted addresses
+read as zero and ignore writes. Every response is OKAY. A write changes only the bytes whose
+write strobe is set.
+
+=======  ================  ======  ==========  =================================================
+Offset   Name              Access  Reset       Contents
+=======  ================  ======  ==========  =================================================
+0x00     VERSION           RO      0x00010000  Design version
+0x04     CONTROL           RW      0           Bit 0 MODE: 0 GFEC, 1 EFEC
+0x08     STATUS            RW1C    0           Event bits, below
+0x0C     IRQ_ENABLE        RW      0           Bits 3:0 enable the STATUS bits of the same place
+0x10     CORRECTED_ONES    RO      0           Bits 15:0, last delivered frame
+0x14     CORRECTED_ZEROS   RO      0           Bits 15:0, last delivered frame
+0x18     UNCORRECTABLE     RO      0           Bits 15:0, last delivered frame
+0x1C     FRAMES_DELIVERED  RO      0           Bits 15:0, wrapping count
+0x20     FRAMES_LOST       RO      0           Bits 15:0, wrapping count
+0x24     FRAMES_DROPPED    RO      0           Bits 15:0, wrapping count
+=======  ================  ======  ==========  =================================================
+
+=====  ===============  ================================================================
+Bit    STATUS field     Set when
+=====  ===============  ================================================================
+0      FRAME_DONE       A frame was delivered and its counts were latched
+1      UNCORRECTABLE    A delivered frame had at least one uncorrectable codeword
+2      FRAME_LOST       A frame was lost
+3      FRAME_DROPPED    A frame was dropped
+4      (reserved)       Reads 0
+=====  ===============  ================================================================
+
+Writing 1 to a STATUS bit clears it. irq is high while any STATUS bit and its IRQ_ENABLE bit are
+both set.
+
+AXI4-Lite transfers
+-------------------
+
+A write is taken in a cycle in which s_axi_awvalid and s_axi_wvalid are both high and no write
+response is pending. s_axi_awready and s_axi_wready are high together in that cycle, the write
+takes effect at its end, and s_axi_bvalid rises in the next cycle and holds until s_axi_bready.
+A read is taken in a cycle in which s_axi_arvalid is high and no read data is pending.
+s_axi_rdata holds the register's value as it was in that cycle, and s_axi_rvalid rises in the
+next cycle and holds until s_axi_rready. All cycles here are axi_clk cycles.
+
+Requests that meet
+------------------
+
+==============================================  ==================================================
+Requests in one axi_clk cycle                   Outcome
+==============================================  ==================================================
+A STATUS event and a write of 1 to that bit     The bit ends set
+A count update and a read of that count         The read returns the value before the update
+A read and a write of one address               The read returns the value before the write
+A frame-done event and a read of STATUS         The read returns the value before the event
+==============================================  ==================================================
+
+Resets
+------
+
+Each reset asserts asynchronously and is released synchronously to its own clock.
+While core_rst_n is low, the line is ignored and client_valid is low. After its release the block
+decodes from the first line_frame_start, and the first frame that started before the reset is
+not delivered. Register contents stay and AXI transfers go on through a core reset, and no count
+or event of a frame cut by the reset reaches the registers.
+
+While axi_rst_n is low, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
+s_axi_rvalid are low and the registers return to their reset values. A transfer in progress is
+abandoned. The core goes on decoding, and a mode change that the reset causes applies to the frames
+that start after it. Events that occur while axi_rst_n is low are not recorded. The first transfer
+can be taken in the first axi_clk cycle after the release.
+
+Scan
+----
+
+With scan_mode and scan_en low the scan ports have no effect and scan_out is zero. Scan test uses
+sixteen chains between scan_in and scan_out, shifted at 25 MHz with scan_en high.

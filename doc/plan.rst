@@ -1,0 +1,225 @@
+Qujing-FECRX plan
+=================
+
+Qujing-FECRX is the forward-error-correction receiver of a single-channel OTU1 framer. It takes
+aligned OTU1 frames from the frame aligner as 32-bit words, one frame every 4,080 cycles of the
+83.31 MHz core clock, keeps each frame in a ring of nine 512x32 SRAMs while it is decoded, and
+hands the corrected frame to the ODU demapper a fixed number of cycles later. In GFEC mode it
+decodes the standard G.709 RS(255,239) code. In EFEC mode it decodes a two-stage BCH code whose
+parity fills the same FEC area. The block is one flat level, ``fecrx``, on sky130hd. This plan is
+the specification: it fixes the codes bit for bit, the units and their schedule, the memories,
+clocking, floorplan and test structures. What is seen at the ports and registers is in the
+interface specification.
+
+Frame and codes
+---------------
+
+A frame is 4 rows of 1,020 words. Word c of row r (frame word w = 1020 r + c) carries row bytes
+4c to 4c+3, the first byte in bits 31:24, and bit 31 is first on the line. Words 0 to 955 of a
+row hold overhead and payload (3,824 bytes), and words 956 to 1019 are the FEC area.
+
+GFEC
+~~~~
+
+Row byte i belongs to RS codeword i mod 16 at degree 254 - (i div 16). Word c therefore carries
+codewords 4 (c mod 4) + k in byte lane k (lane 0 is bits 31:24), all at degree 254 - (c div 4),
+and all 16 codewords of a row end in the row's last four words. The field is GF(2^8) with
+x^8+x^4+x^3+x^2+1 and alpha = 0x02. The generator has the roots alpha^0 to alpha^15, as in the
+Reed-Solomon thesis of the references (its section on the code generator polynomial), so t = 8.
+
+The decoder computes S_i = r(alpha^i) for i = 0 to 15 and solves the key equation with the
+inversionless Berlekamp-Massey algorithm, which gives the locator Lambda(x) and the register
+length L. Degree d is in error when Lambda(alpha^-d) = 0, and the error value is
+e = X Omega(X^-1) / Lambda'(X^-1) with X = alpha^d and Omega(x) = S(x) Lambda(x) mod x^16. A
+codeword is corrected when L is at most 8 and the search finds exactly L roots among degrees 0 to
+254. Otherwise it is uncorrectable and leaves unchanged. Parity bytes are corrected like the rest.
+
+EFEC
+~~~~
+
+Both stages are triple-error-correcting narrow-sense BCH codes over GF(2^10) with x^10+x^3+1 and
+alpha = x. The generator is lcm(m1, m3, m5), of degree 30. The transmitter encodes stage two
+first and stage one last, so the receiver decodes stage one first.
+
+===========  =====================================================================================
+Row words    EFEC content
+===========  =====================================================================================
+0 to 955     Overhead and payload
+956 to 987   Stage-two parity of codeword 32 r + (c - 956) in bits 29:0, bit k at degree k.
+             Bits 31:30 are zero.
+988, 989     Reserved, zero
+990 to 1019  Stage-one parity. Bit b of word 1019 - k is the coefficient of x^k of lane b.
+===========  =====================================================================================
+
+Stage one is row-local. Bit lane b of a row is one BCH(1020, 990) codeword, shortened from 1023,
+with word c at degree 1019 - c. A row has 32 such codewords and a frame 128.
+
+Stage two spreads 32-bit words across the frame. The 3,824 payload words of a frame are numbered
+v = 956 r + c and paired as g = v div 2. Codeword j (0 to 127) holds pairs g = j + 128 m for
+m = 0 to P - 1, with P = 15 for j < 120 and 14 above, followed by its 30 parity bits, so n is 990
+or 926. Pair m covers degrees 64 (P - m) + 29 down to 64 (P - m - 1) + 30. Bit b of the first
+word of the pair is at degree 64 (P - m - 1) + 62 + b, and bit b of the second word at
+64 (P - m - 1) + 30 + b. The parity word of codeword j arrives in row j div 32, before most of its
+pairs (codeword 0 still has 11 of its 15 pairs to come), so every syndrome is defined by degree
+and never by arrival order. The bench's encoder needs a whole frame before it can send row 0's
+stage-two parity.
+
+Both stages use S1, S3 and S5 and the same closed-form solver. With D = S1^3 + S3:
+
+- S1 = S3 = S5 = 0 gives degree 0.
+- D != 0 gives sigma1 = S1, sigma2 = (S1^2 S3 + S5) / D and sigma3 = D + S1 sigma2. The degree is
+  3 when sigma3 != 0, else 2 when sigma2 != 0, else 1.
+- D = 0 and S1 != 0 gives sigma1 = S1, sigma2 = sigma3 = 0 and degree 1.
+- S1 = S3 = 0 and S5 != 0 gives sigma = 0 and degree 3, which no search can meet.
+
+Degree d is a root when 1 + sigma1 alpha^-d + sigma2 alpha^-2d + sigma3 alpha^-3d = 0, searched
+over the codeword's own degrees only. A stage-one lane whose root count equals its degree is
+corrected. Otherwise the lane is uncorrectable and no bit of it is written back or counted
+(review finding R4). Stage two runs on the stage-one-corrected frame and corrects as words leave,
+so every root is flipped as it passes, and a codeword whose root count differs from its degree is
+counted uncorrectable at the end of the frame, after some of its bits may have left corrected.
+
+Counts
+~~~~~~
+
+A corrected one is a bit received as 1 and delivered as 0, and a corrected zero the reverse. In
+EFEC a bit flipped by both stages counts once in each. Uncorrectable counts RS codewords in GFEC
+(at most 64 a frame) and stage-one lanes plus stage-two codewords in EFEC (at most 256).
+
+Units
+-----
+
+Every unit is one module in one file, named ``fecrx_<unit>``. LOCATORS (6 to 8) sets the number
+of RS locator units.
+
+======================  ===========================================================================
+Unit                    Job
+======================  ===========================================================================
+ingress                 Line capture, frame position, start and valid checks, mode taken at
+                        frame start, lost and dropped frames
+frame_buffer            Nine fecrx_sram_512x32 as a ring of 4,608 words, line write, delayed
+                        read, stage-one write-back
+rs_syndrome             S0 to S15 of the 16 codewords of a row, plus a hand-off bank
+rs_solver               Shared inversionless Berlekamp-Massey solver and Omega evaluator
+rs_locator              Chien search and Forney value for one codeword at a time (LOCATORS copies)
+rs_corrector            Readout XOR from the correction lists, correction enable and counts
+bch_row_syndrome        Stage-one S1, S3, S5 of 32 lanes, plus a hand-off bank
+bch_solver              Shared closed-form t = 3 solver for both stages, one codeword a cycle
+bch_row_search          Stage-one search, four positions a cycle for all 32 lanes, roots held
+                        until the row is searched
+bch_row_corrector       Release of correctable lanes: write-back, stage-two update, counts
+bch_frame_syndrome      Raw stage-two syndromes of 128 codewords, weighted by degree
+bch_frame_update        Stage-two syndromes of the stage-one corrections, the raw hand-off,
+                        read-and-clear by the solver, locator writes
+bch_frame_search        Stage-two evaluation of 32 bits a cycle at readout, root counts
+list_ram                fecrx_sram_256x32 and its sharing between the two modes
+egress                  Read schedule, client stream from frame records, per-frame counts
+regs                    AXI4-Lite slave in the axi_clk domain
+======================  ===========================================================================
+
+The wrappers are fecrx_sram_512x32, fecrx_sram_256x32, fecrx_clock_gate (sdlclkp),
+fecrx_reset_sync and fecrx_spare_group.
+
+Schedule
+--------
+
+Times are in core cycles on the frame bus, counted from the frame's word 0 there, so row r is
+complete at 1020 (r + 1) and the frame at T0 = 4,080. The frame bus runs two cycles after the line
+pins. The buffer's write pointer advances every cycle, so word w is written at the ring address
+of word 0 plus w, and the latency of each mode is fixed: word w leaves at w + L_G or w + L_E.
+
+GFEC
+~~~~
+
+The solver takes at most 28 cycles a codeword, 448 for a row. A locator takes about 260 cycles a
+codeword, so with six locators all lists of row r are written by about 1020 (r + 1) + 900. The
+readout of row r starts at 1020 (r + 1) + 1,028 with L_G = 2,048, which leaves room to fetch each
+codeword's status and first list words. L_G is 2,048 for every LOCATORS setting, within the bound
+of 2,560. Three rows' lists are alive at once.
+
+EFEC
+~~~~
+
+Stage one solves row r's 32 lanes within 40 cycles of its end, searches the row in 255 steps, and
+then releases the correctable lanes. Each released bit goes two ways: into the stage-two update
+at one a cycle, straight from the held roots, and into the frame buffer by read-modify-write,
+which may wait for a free port. The stage-two update therefore never waits for the buffer, and
+row 3's releases end by T0 + 392 even with 96 bits to release. The raw stage-two syndromes are
+handed over at T0, the solver turns codeword j into its locator from T0 + 400 + j, and the
+locator is written into the list RAM bank of the frame. The readout reads codeword j's locator
+for its first word at T0 + 455 + 2j, which leaves at least 44 cycles of margin. L_E is 4,544,
+within the bound of 4,592, and the ring of 4,608 words holds it with 64 words to spare.
+
+Stage-two state never leaks between frames. bch_frame_update clears each codeword's entry as
+the solver reads it, after every whole frame in either mode, clears all entries at the first EFEC
+frame after a GFEC frame, and clears all entries when a frame is cut after its first row, the
+first moment at which the cut frame can have released stage-one bits. A frame cut within its
+first row leaves the previous frame's state alone, because that frame may still be solving
+(second review case 6).
+
+Memories
+--------
+
+================  ===================================  ===========================================
+Memory            Macro                                Use
+================  ===================================  ===========================================
+frame buffer      9 x sky130_sram_2kbyte_1rw1r_32x512_8  Ring of 4,608 words, macro = address mod 9.
+                                                       Port 0 writes the line, port 1 reads the
+                                                       client.
+list RAM          1 x sky130_sram_1kbyte_1rw1r_32x256_8  GFEC: three row banks of lists. EFEC: two
+                                                       banks of 128 stage-two locators.
+================  ===================================  ===========================================
+
+The macros give read data after the falling edge and have a typical Liberty view only, so every
+read is captured in a register next to the macro, and timing through them is an estimate. In EFEC
+the write-back reads port 1 in cycle t and writes port 0 in t + 2, so the macro must be free of
+the readout in t and of the line write in t + 2 (review finding R12). A write-back of a word that
+is still in flight from an earlier write-back waits until that write has landed, so two
+corrections in one word never undo each other (second review case 1).
+
+In GFEC a codeword's eight (position, value) entries go two to a word beside a status word, so a
+row needs at most 85 words and three rows fit. The worst case is a burst that gives all 16
+codewords of a row eight corrections in 32 consecutive words, which needs four entries a cycle,
+so the readout reads both ports during a burst and keeps two list words ahead of each codeword
+(review finding R3).
+
+Clocks, resets and modes
+------------------------
+
+==========  ===========  ==============================================================================
+Name        Kind         Facts
+==========  ===========  ==============================================================================
+core_clk    clock port   12.003 ns (83.31 MHz), everything but the AXI slave
+axi_clk     clock port   24.006 ns, synchronous to core_clk at half rate with rising edges aligned,
+                         timed together with core_clk, no synchronizers between them
+core_rst_n  reset port   Asynchronous assert, synchronous release through fecrx_reset_sync
+axi_rst_n   reset port   The same in axi_clk
+gfec, efec  timing mode  Functional. The frame mode is dynamic, so neither mode holds it constant
+shift       timing mode  Scan shift at 25 MHz (40 ns) on both clock ports
+==========  ===========  ==============================================================================
+
+Every frame carries its own mode from its start through the solvers, the list RAM, the read
+delay and the egress. Software changes the mode during traffic, so paths from the mode registers
+are timed at speed in both functional modes (second review case 5).
+
+Flops whose outputs cross between the two domains take their reset synchronously in their own
+clock, so that a reset of one domain alone never changes a crossing signal between clock edges
+(second review case 4). Core events reach the AXI side as toggles beside stable snapshots, and
+the AXI side takes no event while the core is in reset.
+
+Test, spares and the B0 stepping
+--------------------------------
+
+Scan uses sixteen chains, stitched by placement, with the axi_clk flops in a chain of their own.
+Scan flops, clock gates and reset synchronizers are bypassed or held by scan_mode and scan_en.
+
+Spare groups of two scan flops on the clock tree and in the chains, NAND2, NOR2, two inverters,
+XOR2, MUX2 and tie-high and tie-low cells sit on a grid, so that every placeable point is within
+100 um of one. That takes about 110 groups, about 2.4% of the instances at the planned size.
+
+B0 change 1 needs each GFEC codeword's solved count beside the readout correction enable, on the
+net codeword_solved_count. B0 change 2 needs a per-frame stage-two-uncorrectable event in the
+axi_clk domain (status_hook_s2_uncorrectable), a reserved STATUS bit that reads 0, the STATUS
+write-one-to-clear strobe and read select, and a spare input of the interrupt OR (irq_hook_spare).
+These nets carry keep attributes in the A0 RTL, and the floorplan check confirms that each is in
+the A0 netlist.
