@@ -29,14 +29,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.003, "target_ns": 12.003},
-    {"port": "axi_clk", "period_ns": 24.006, "target_ns": 24.006}
+    {
+      "port": "core_clk",
+      "period_ns": 12.003,
+      "target_ns": 12.003
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 24.006,
+      "target_ns": 24.006
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fecrx_tb",
-    "files": ["tb/fecrx_tb.sv"],
+    "files": [
+      "tb/fecrx_tb_codes.sv",
+      "tb/fecrx_tb_schedule.sv",
+      "tb/fecrx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -55,9 +77,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/fecrx_model/__init__.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/fecrx.sdc"]},
-  "goal": {"figure": "bench_client_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/fecrx.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_client_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

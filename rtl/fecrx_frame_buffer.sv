@@ -1,0 +1,330 @@
+// Ring of 4,608 words in nine macros, word address = 9 * macro row + macro. Port 0 takes the line
+// write every cycle and the write-back write, port 1 takes the readout and the write-back read.
+// A readout request passes a per-macro address register, the macro, a capture flop beside the
+// macro and a 9:1 select register. A write-back is read on port 1 and written back on port 0 two
+// cycles later from the capture flop, so it is accepted only when both slots are free.
+module fecrx_frame_buffer
+  import fecrx_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset_n,
+
+  // Line write
+  input  logic [31:0] fb_data,
+  input  logic [12:0] fb_address,
+
+  // Readout, rd_macro and rd_row give rd_address in macro form
+  input  logic        rd_request,
+  input  logic [12:0] rd_address,
+  input  logic [3:0]  rd_macro,
+  input  logic [8:0]  rd_row,
+  output logic [31:0] rd_data,
+
+  // Write-back
+  input  logic        wb_valid,
+  input  logic [12:0] wb_address,
+  input  logic [31:0] wb_flip,
+  output logic        wb_ready,
+  output logic        wb_old_valid,
+  output logic [31:0] wb_old_data,
+  output logic [31:0] wb_old_flip
+);
+
+  localparam int MACROS = 9;
+  localparam int MACRO_ROWS = RING_WORDS / MACROS;
+
+  // Write pointer, equal to fb_address
+  logic [12:0] write_address;
+  logic [3:0]  write_macro;
+  logic [8:0]  write_row;
+  logic [3:0]  line_macro_ahead;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_address <= '0;
+      write_macro <= '0;
+      write_row <= '0;
+    end else begin
+      if (write_address == 13'(RING_WORDS - 1)) begin
+        write_address <= '0;
+      end else begin
+        write_address <= write_address + 13'd1;
+      end
+      if (write_macro == 4'(MACROS - 1)) begin
+        write_macro <= '0;
+        write_row <= write_row + 9'd1;
+      end else begin
+        write_macro <= write_macro + 4'd1;
+      end
+    end
+  end
+
+  // Macro of the line write two cycles ahead
+  always_comb begin
+    if (write_macro >= 4'(MACROS - 2)) begin
+      line_macro_ahead = write_macro - 4'(MACROS - 2);
+    end else begin
+      line_macro_ahead = write_macro + 4'd2;
+    end
+  end
+
+  // Line write register
+  logic [MACROS-1:0] line_select;
+  logic [8:0]        line_row;
+  logic [31:0]       line_data;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      line_select <= '0;
+      line_row <= '0;
+    end else begin
+      for (int k = 0; k < MACROS; k++) begin
+        line_select[k] <= write_macro == 4'(k);
+      end
+      line_row <= write_row;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    line_data <= fb_data;
+  end
+
+  // Write-back address decode, two stages. With a = 64 h + l, a = 9 (7 h) + (h + l), so the
+  // divider reduces to a table on h + l (at most 134).
+  logic [12:0] decode_address;
+  logic [7:0]  decode_sum;
+  logic [8:0]  decode_high;
+  logic [12:0] decoded_address;
+  logic [3:0]  decoded_macro;
+  logic [8:0]  decoded_row;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      decode_address <= '0;
+      decode_sum <= '0;
+      decode_high <= '0;
+      decoded_address <= '0;
+      decoded_macro <= '0;
+      decoded_row <= '0;
+    end else begin
+      decode_address <= wb_address;
+      decode_sum <= 8'(wb_address[12:6]) + 8'(wb_address[5:0]);
+      decode_high <= 9'(wb_address[12:6]) * 9'd7;
+      decoded_address <= decode_address;
+      decoded_macro <= 4'(decode_sum % 8'd9);
+      decoded_row <= decode_high + 9'(decode_sum / 8'd9);
+    end
+  end
+
+  // Write-back acceptance
+  logic        wb1_valid;
+  logic [12:0] wb1_address;
+  logic [3:0]  wb1_macro;
+  logic [8:0]  wb1_row;
+  logic [31:0] wb1_flip;
+  logic        wb2_valid;
+  logic [12:0] wb2_address;
+  logic [3:0]  wb2_macro;
+  logic [8:0]  wb2_row;
+  logic [31:0] wb2_flip;
+  logic        wb3_valid;
+  logic [3:0]  wb3_macro;
+  logic [MACROS-1:0] wb3_select;
+  logic [8:0]  wb3_row;
+  logic [31:0] wb3_flip;
+
+  logic active;
+  logic decode_ready;
+  logic read_slot_free;
+  logic write_slot_free;
+  logic word_in_flight;
+
+  assign decode_ready = decoded_address == wb_address;
+  assign read_slot_free = !(rd_request && (rd_macro == decoded_macro));
+  assign write_slot_free = line_macro_ahead != decoded_macro;
+  assign word_in_flight = (wb1_valid && (wb1_address == wb_address)) || (wb2_valid && (wb2_address == wb_address));
+  assign wb_ready = active && wb_valid && decode_ready && read_slot_free && write_slot_free && !word_in_flight;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      wb1_valid <= 1'b0;
+      wb2_valid <= 1'b0;
+      wb3_valid <= 1'b0;
+      wb3_select <= '0;
+      wb1_address <= '0;
+      wb2_address <= '0;
+      wb1_macro <= '0;
+      wb2_macro <= '0;
+      wb3_macro <= '0;
+    end else begin
+      wb1_valid <= wb_ready;
+      wb1_address <= wb_address;
+      wb1_macro <= decoded_macro;
+      wb2_valid <= wb1_valid;
+      wb2_address <= wb1_address;
+      wb2_macro <= wb1_macro;
+      wb3_valid <= wb2_valid;
+      wb3_macro <= wb2_macro;
+      for (int k = 0; k < MACROS; k++) begin
+        wb3_select[k] <= wb2_valid && (wb2_macro == 4'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    wb1_row <= decoded_row;
+    wb1_flip <= wb_flip;
+    wb2_row <= wb1_row;
+    wb2_flip <= wb1_flip;
+    wb3_row <= wb2_row;
+    wb3_flip <= wb2_flip;
+  end
+
+  // Port 1 address registers, one per macro
+  logic [MACROS-1:0] readout_select;
+  logic [MACROS-1:0] writeback_read_select;
+  logic [MACROS-1:0] read_enable;
+  logic [8:0]        read_row [MACROS];
+  logic [MACROS-1:0] read_active;
+
+  always_comb begin
+    for (int k = 0; k < MACROS; k++) begin
+      readout_select[k] = rd_request && (rd_macro == 4'(k));
+      writeback_read_select[k] = wb_ready && (decoded_macro == 4'(k));
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_enable <= '0;
+      read_active <= '0;
+    end else begin
+      read_enable <= readout_select | writeback_read_select;
+      read_active <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < MACROS; k++) begin
+      if (readout_select[k]) begin
+        read_row[k] <= rd_row;
+      end else if (writeback_read_select[k]) begin
+        read_row[k] <= decoded_row;
+      end
+    end
+  end
+
+  // Readout macro index, carried to the select register
+  logic       readout1_valid;
+  logic [3:0] readout1_macro;
+  logic       readout2_valid;
+  logic [3:0] readout2_macro;
+  logic       readout3_valid;
+  logic [3:0] readout3_macro;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      readout1_valid <= 1'b0;
+      readout2_valid <= 1'b0;
+      readout3_valid <= 1'b0;
+      readout1_macro <= '0;
+      readout2_macro <= '0;
+      readout3_macro <= '0;
+    end else begin
+      readout1_valid <= rd_request;
+      readout1_macro <= rd_macro;
+      readout2_valid <= readout1_valid;
+      readout2_macro <= readout1_macro;
+      readout3_valid <= readout2_valid;
+      readout3_macro <= readout2_macro;
+    end
+  end
+
+  // Macros, port 0 write mux and read capture
+  logic [MACROS-1:0] writeback_write_select;
+  logic [31:0]       capture [MACROS];
+  logic [31:0]       port1_data [MACROS];
+
+  for (genvar k = 0; k < MACROS; k++) begin : g_macro
+    logic [31:0] port0_data;
+    logic [8:0]  port0_row;
+    logic [31:0] port0_read_unused;
+
+    assign writeback_write_select[k] = wb3_select[k];
+    assign port0_data = writeback_write_select[k] ? (capture[k] ^ wb3_flip) : line_data;
+    assign port0_row = writeback_write_select[k] ? wb3_row : line_row;
+
+    fecrx_sram_512x32 ram (
+      .clock            (clock),
+      .port0_enable     (line_select[k] || writeback_write_select[k]),
+      .port0_write      (1'b1),
+      .port0_address    (port0_row),
+      .port0_write_data (port0_data),
+      .port0_read_data  (port0_read_unused),
+      .port1_enable     (read_enable[k]),
+      .port1_address    (read_row[k]),
+      .port1_read_data  (port1_data[k])
+    );
+
+    always_ff @(posedge clock) begin
+      if (read_active[k]) begin
+        capture[k] <= port1_data[k];
+      end
+    end
+  end
+
+  // Select registers
+  always_ff @(posedge clock) begin
+    if (readout3_valid) begin
+      rd_data <= capture[readout3_macro];
+    end
+    if (wb3_valid) begin
+      wb_old_data <= capture[wb3_macro];
+      wb_old_flip <= wb3_flip;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      wb_old_valid <= 1'b0;
+    end else begin
+      wb_old_valid <= wb3_valid;
+    end
+  end
+
+  // Assertions start one cycle after reset
+  logic checking;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // No macro port is asked twice in one cycle
+  port1_single : assert property (@(posedge clock) disable iff (!checking)
+    (readout_select & writeback_read_select) == '0);
+  port0_single : assert property (@(posedge clock) disable iff (!checking)
+    (line_select & writeback_write_select) == '0);
+
+  // Requests stay inside the ring and the two address forms agree
+  write_pointer_aligned : assert property (@(posedge clock) disable iff (!checking)
+    write_address == fb_address);
+  readout_address_form : assert property (@(posedge clock) disable iff (!checking)
+    !rd_request || ((rd_macro < 4'(MACROS)) && (32'(rd_address) == 32'(rd_row) * MACROS + 32'(rd_macro))));
+  writeback_address_range : assert property (@(posedge clock) disable iff (!checking)
+    !wb_valid || (wb_address < 13'(RING_WORDS)));
+  writeback_row_range : assert property (@(posedge clock) disable iff (!checking)
+    !wb_ready || (32'(decoded_row) < MACRO_ROWS));
+
+endmodule
