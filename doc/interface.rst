@@ -83,16 +83,18 @@ client_valid is high over the 4,080 words of each delivered frame and low everyw
 client_frame_start is high with word 0. The client stream carries whole frames only, with one
 exception given below. client_data is undefined while client_valid is low.
 
-EFEC frames take longer than GFEC frames, so the first GFEC frames after an EFEC frame could
-overlap it at the client. A GFEC frame whose first word would leave before the last word of an
-earlier EFEC frame has left is dropped. It is counted in FRAMES_DROPPED, and client_valid stays
-low over it. With back-to-back frames this drops exactly the first GFEC frame after an EFEC frame.
-A change from GFEC to EFEC never drops a frame, and client_valid is low for 2,496 cycles between
-the two.
+EFEC frames take longer than GFEC frames, so a GFEC frame that follows an EFEC frame closely
+would overlap it at the client, and its correction lists would be written into the list RAM while
+the EFEC frame's stage-two locators are still read there. A GFEC frame that starts 3,524 cycles
+or less after the last word of an EFEC frame (L_E less one row) is therefore dropped. It is
+counted in FRAMES_DROPPED, and client_valid stays low over it. With back-to-back frames this
+drops exactly the first GFEC frame after an EFEC frame. A change from GFEC to EFEC never drops a
+frame, and client_valid is low for 2,496 cycles between the two.
 
 A GFEC frame leaves the block before it has fully arrived. If such a frame is broken after its
 word 0 has left, client_valid falls 4 cycles after the cycle in which the breaking word was on
-the line, stays low until the next delivered frame, and the frame counts as lost. The demapper
+the line (for a break at word k, words 0 to k - 2,045 are shown), stays low until the next
+delivered frame, and the frame counts as lost. The demapper
 therefore sees a frame that ends early without its last word, and must discard it. A frame broken
 before its word 0 has left is not seen at all.
 
@@ -179,17 +181,24 @@ A frame-done event and a read of STATUS         The read returns the value befor
 Resets
 ------
 
-Each reset asserts asynchronously and is released synchronously to its own clock.
-While core_rst_n is low, the line is ignored and client_valid is low. After its release the block
-decodes from the first line_frame_start, and the first frame that started before the reset is
-not delivered. Register contents stay and AXI transfers go on through a core reset, and no count
-or event of a frame cut by the reset reaches the registers.
+Each reset asserts asynchronously and is released through a two-stage synchronizer in its own
+clock, so the logic behind it leaves reset two cycles after the port. In the cycle descriptions
+below, the release cycle is the first cycle in which the reset port is high.
+
+While core_rst_n is low, the line is ignored and client_valid is low. The block decodes from the
+first line_frame_start that comes two or more core_clk cycles after the release cycle. A frame
+that starts earlier is ignored like one that starts within the reset, and is not counted. A frame
+in progress when the reset asserts is not delivered. Register contents stay and AXI transfers go
+on through a core reset, and no count or event of a frame cut by the reset reaches the
+registers.
 
 While axi_rst_n is low, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
 s_axi_rvalid are low and the registers return to their reset values. A transfer in progress is
-abandoned. The core goes on decoding, and a mode change that the reset causes applies to the frames
-that start after it. Events that occur while axi_rst_n is low are not recorded. The first transfer
-can be taken in the first axi_clk cycle after the release.
+abandoned. The core goes on decoding, and a mode change that the reset causes applies to the
+frames that start after it. Events that occur while axi_rst_n is low, or in the first three
+axi_clk cycles after the release cycle, are not recorded. The ready signals rise by the third
+axi_clk cycle after the release cycle, so a transfer presented in the release cycle waits for
+them.
 
 Scan
 ----

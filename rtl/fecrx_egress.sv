@@ -508,7 +508,7 @@ module fecrx_egress
   logic       previous_valid;
   logic [1:0] previous_record;
 
-  // A pulse belongs to the older of the two records whose readout has begun
+  // A pulse belongs to the older of the two records whose read requests have begun
   function automatic logic [RECORDS-1:0] pulse_target(input logic pulse, input logic tag,
                                                      input logic old_valid, input logic [1:0] old_record,
                                                      input logic new_valid, input logic [1:0] new_record_index,
@@ -561,9 +561,6 @@ module fecrx_egress
     end
   end
 
-  logic readout_begins;
-
-  assign readout_begins = readout.valid && readout.first && !killed(readout.record);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -572,9 +569,9 @@ module fecrx_egress
       previous_valid <= 1'b0;
       previous_record <= '0;
     end else begin
-      if (readout_begins) begin
+      if (start) begin
         current_valid <= 1'b1;
-        current_record <= readout.record;
+        current_record <= start_record;
         previous_valid <= current_valid && !(frame_done && (finished_record == current_record))
                         && !killed(current_record);
         previous_record <= current_record;

@@ -33,8 +33,9 @@ module fecrx_ingress
   output logic [1:0]  dropped_events
 );
 
-  // GFEC frame starting this many cycles or fewer after an EFEC frame's last word is dropped
-  localparam int DROP_WINDOW = LATENCY_EFEC - LATENCY_GFEC;
+  // A GFEC frame starting this many cycles or fewer after an EFEC frame's last word is dropped,
+  // since its first lists would be written while that frame's locators are still read.
+  localparam int DROP_WINDOW = LATENCY_EFEC - ROW_WORDS;
 
   typedef enum logic [1:0] {
     HUNT,

@@ -79,6 +79,9 @@ module fecrx_tb;
   real sample_ns;
   int cycle;
   int axi_cycle;
+  // axi_clk cycle of the last AXI reset release; the slave is ready from AXI_READY_CYCLE cycles later
+  int axi_release_cycle = -100;
+  localparam int AXI_READY_CYCLE = 3;
   bit built;
   bit axi_done;
   string test_name;
@@ -301,9 +304,10 @@ module fecrx_tb;
           fail("write taken with a response pending");
         break;
       end
-      if (first)
+      if (first && axi_cycle >= axi_release_cycle + AXI_READY_CYCLE)
         fail($sformatf("write to %h not taken in the first cycle", addr));
-      first = 0;
+      if (axi_cycle >= axi_release_cycle + AXI_READY_CYCLE)
+        first = 0;
       axi_edge();
     end
     if (taken < 0) begin
@@ -343,9 +347,10 @@ module fecrx_tb;
           fail("read taken with read data pending");
         break;
       end
-      if (first)
+      if (first && axi_cycle >= axi_release_cycle + AXI_READY_CYCLE)
         fail($sformatf("read of %h not taken in the first cycle", addr));
-      first = 0;
+      if (axi_cycle >= axi_release_cycle + AXI_READY_CYCLE)
+        first = 0;
       axi_edge();
     end
     if (taken < 0) begin
@@ -452,6 +457,7 @@ module fecrx_tb;
           axi_edge();
         end
         axi_rst_n = 1;
+        axi_release_cycle = axi_cycle;
         schedule::apply_axi_reset(assert_cycle, cycle);
         s_axi_bready = 1;
         s_axi_rready = 1;

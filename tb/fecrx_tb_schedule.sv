@@ -10,6 +10,8 @@ package fecrx_tb_schedule;
   localparam int LATENCY_GFEC = 2048;
   localparam int LATENCY_EFEC = 4544;
   localparam int DONE_WINDOW  = 80;
+  // a frame that starts this few cycles after a core reset release is ignored
+  localparam int CORE_RELEASE_CYCLES = 2;
   localparam int MODE_MARGIN  = 16;
   localparam int CHECK_FROM   = 12;
 
@@ -586,6 +588,7 @@ package fecrx_tb_schedule;
       int brk;
       int visible_end;
       int latest;
+      bit ignored;
       last_efec_end = -100000;
       last_efec_start = -100000;
       latest = 0;
@@ -607,9 +610,15 @@ package fecrx_tb_schedule;
           if (last_efec_start < reset_assert[r] && f_start[f] >= reset_release[r])
             last_efec_end = -100000;
         end
+        ignored = 0;
+        for (int r = 0; r < reset_count; r++)
+          if (f_start[f] >= reset_release[r] && f_start[f] < reset_release[r] + CORE_RELEASE_CYCLES)
+            ignored = 1;
         brk = break_cycle(f);
 
-        if (cut_at >= 0) begin
+        if (ignored) begin
+          f_outcome[f] = OUT_CUT;
+        end else if (cut_at >= 0) begin
           f_outcome[f] = OUT_CUT;
           if (f_break[f] != BREAK_NONE)
             note_error("broken frame cut by a reset");
@@ -623,14 +632,14 @@ package fecrx_tb_schedule;
             note_error($sformatf("frame %0d breaks too near its first client word", f));
           if (f_mode[f] == GFEC && visible_end > out_first(f))
             show(f, out_first(f), visible_end);
-        end else if (f_mode[f] == GFEC && out_first(f) <= last_efec_end) begin
+        end else if (f_mode[f] == GFEC && out_first(f) <= last_efec_end + ROW_WORDS) begin
           f_outcome[f] = OUT_DROPPED;
-          if (out_first(f) > last_efec_end - 8)
+          if (out_first(f) > last_efec_end + ROW_WORDS - 8)
             note_error($sformatf("frame %0d too near the drop limit", f));
           add_event(EV_DROPPED, f_start[f], out_last(f) + DONE_WINDOW, f);
         end else begin
           f_outcome[f] = OUT_DELIVERED;
-          if (f_mode[f] == GFEC && out_first(f) <= last_efec_end + 8)
+          if (f_mode[f] == GFEC && out_first(f) <= last_efec_end + ROW_WORDS + 8)
             note_error($sformatf("frame %0d too near the drop limit", f));
           show(f, out_first(f), out_last(f));
           add_event(EV_DONE, out_last(f), out_last(f) + DONE_WINDOW, f);
@@ -773,7 +782,8 @@ package fecrx_tb_schedule;
       control_model = '0;
       irq_enable_model = '0;
       axi_assert_cycle = first_low;
-      axi_release_cycle = first_high;
+      // events in the first three axi_clk cycles after the release are not recorded
+      axi_release_cycle = first_high + 6;
     endfunction
 
     // tests
@@ -1074,7 +1084,8 @@ package fecrx_tb_schedule;
           f = add_frame(EFEC, BREAK_EARLY, 1040, 0, 0);
       end
       // core reset from word 1000 of frame 2; its words stop where frame 3 starts, in the
-      // first cycle after the reset, and the reset rather than the early start decides its fate
+      // first cycle after the reset, and the reset rather than the early start decides its fate.
+      // Frame 3 starts inside the release window, so it is ignored and frame 4 is the first taken.
       release_cycle = f_start[2] + 1040;
       core_reset_window(f_start[2] + 1000, release_cycle);
       f_break[2] = BREAK_NONE;
