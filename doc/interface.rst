@@ -204,4 +204,6 @@ Scan
 ----
 
 With scan_mode and scan_en low the scan ports have no effect and scan_out is zero. Scan test uses
-sixteen chains between scan_in and scan_out, shifted at 25 MHz with scan_en high.
+sixteen chains between scan_in and scan_out, shifted at 25 MHz with scan_en high. With scan_mode
+high and scan_en low (capture), the block works as in functional use, except that the reset
+synchronizers are bypassed, so each reset port acts on its logic directly, in both directions.
