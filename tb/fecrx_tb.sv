@@ -184,7 +184,7 @@ module fecrx_tb;
     finish_run();
   end
 
-  // line stream and core reset, driven just after the rising edge
+  // line stream, core reset and scan capture mode, driven just after the rising edge
   initial begin
     core_rst_n = 0;
     line_valid = 0;
@@ -194,6 +194,7 @@ module fecrx_tb;
       @(posedge core_clk);
       #(drive_ns);
       if (built && cycle < MAX_CYCLES) begin
+        scan_mode = schedule::stim_scan_mode[cycle];
         core_rst_n = !schedule::core_reset[cycle];
         line_valid = schedule::stim_valid[cycle];
         line_frame_start = schedule::stim_start[cycle];
@@ -218,7 +219,8 @@ module fecrx_tb;
           unknown_seen = 1;
           fail("unknown value on a control output");
         end
-        if (scan_out !== '0 && !scan_seen) begin
+        // scan_out is defined only in functional use
+        if (scan_mode === 1'b0 && scan_out !== '0 && !scan_seen) begin
           scan_seen = 1;
           fail($sformatf("scan_out %h in functional use", scan_out));
         end

@@ -78,6 +78,7 @@ package fecrx_tb_schedule;
     static bit stim_start[MAX_CYCLES];
     static logic [31:0] stim_data[MAX_CYCLES];
     static bit core_reset[MAX_CYCLES];
+    static bit stim_scan_mode[MAX_CYCLES];
     static bit exp_valid[MAX_CYCLES];
     static bit exp_start[MAX_CYCLES];
     static logic [31:0] exp_data[MAX_CYCLES];
@@ -150,6 +151,7 @@ package fecrx_tb_schedule;
         stim_start[n] = 0;
         stim_data[n] = codec::random_word();
         core_reset[n] = n < 8;
+        stim_scan_mode[n] = 0;
         exp_valid[n] = 0;
         exp_start[n] = 0;
         exp_data[n] = '0;
@@ -359,6 +361,53 @@ package fecrx_tb_schedule;
       return 0;
     endfunction
 
+    // Four errors in every lane of a row, which stage one cannot correct. Lane b puts them in
+    // codewords 4b + k + shift (mod 128), so each stage-two codeword gets exactly one.
+    static function bit stage_two_row(input int row, input int shift);
+      int candidates[16];
+      int count;
+      int v;
+      int codeword;
+      int words[4];
+      int roots;
+      bit found;
+      for (int lane = 0; lane < 32; lane++) begin
+        if (lane_used[row][lane])
+          return 0;
+        found = 0;
+        for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+          for (int k = 0; k < 4; k++) begin
+            codeword = (4 * lane + k + shift) % 128;
+            count = 0;
+            for (int slot = 0; slot < stage_two_pairs_of(codeword); slot++) begin
+              for (int half = 0; half < 2; half++) begin
+                v = 2 * (codeword + 128 * slot) + half;
+                if (v / PAYLOAD_WORDS == row && count < 16) begin
+                  candidates[count] = v % PAYLOAD_WORDS;
+                  count++;
+                end
+              end
+            end
+            // the codeword's parity word, when this row holds it
+            if (codeword / 32 == row && lane < 30 && count < 16) begin
+              candidates[count] = 956 + codeword % 32;
+              count++;
+            end
+            words[k] = candidates[codec::random_below(count)];
+            codec::try_degrees[k] = 1019 - words[k];
+          end
+          roots = codec::bch_try(4, ROW_WORDS);
+          found = roots != codec::try_nu;
+        end
+        if (!found)
+          return 0;
+        for (int k = 0; k < 4; k++)
+          flip(ROW_WORDS * row + words[k], lane);
+        lane_used[row][lane] = 1;
+      end
+      return 1;
+    endfunction
+
     static function int stage_two_pairs_of(input int codeword);
       return codeword < 120 ? 15 : 14;
     endfunction
@@ -403,6 +452,18 @@ package fecrx_tb_schedule;
       end
       cursor += gap;
       return f;
+    endfunction
+
+    // scan capture mode (scan_mode high, scan_en low) over cycles first..last
+    static function void scan_capture(input int first, input int last);
+      for (int n = first; n <= last && n < MAX_CYCLES; n++)
+        stim_scan_mode[n] = 1;
+    endfunction
+
+    // Frames this close to a core reset release are ignored. In scan capture mode the
+    // synchronizers are bypassed, so none are.
+    static function int release_cycles(input int r);
+      return stim_scan_mode[reset_release[r]] ? 0 : CORE_RELEASE_CYCLES;
     endfunction
 
     static function void core_reset_window(input int first_low, input int first_high);
@@ -612,7 +673,7 @@ package fecrx_tb_schedule;
         end
         ignored = 0;
         for (int r = 0; r < reset_count; r++)
-          if (f_start[f] >= reset_release[r] && f_start[f] < reset_release[r] + CORE_RELEASE_CYCLES)
+          if (f_start[f] >= reset_release[r] && f_start[f] < reset_release[r] + release_cycles(r))
             ignored = 1;
         brk = break_cycle(f);
 
@@ -827,6 +888,17 @@ package fecrx_tb_schedule;
         for (int codeword = 0; codeword < 16; codeword++)
           rs_parity_errors(row, codeword, 1 + codec::random_below(8));
       f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+
+      // early starts on the first word of rows 1 and 3, one cycle after a row has ended
+      new_frame(GFEC);
+      gfec_random_errors(4, 0);
+      f = add_frame(GFEC, BREAK_EARLY, ROW_WORDS, 0, 0);
+      new_frame(GFEC);
+      gfec_random_errors(4, 0);
+      f = add_frame(GFEC, BREAK_EARLY, 3 * ROW_WORDS, 0, 0);
+      new_frame(GFEC);
+      gfec_random_errors(4, 1);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
     endfunction
@@ -850,6 +922,18 @@ package fecrx_tb_schedule;
       rs_errors(2, 0, 9);
       rs_errors(2, 15, 12);
       rs_errors(3, 7, 16);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+
+      // odd start cycle, dense lists against the list writes
+      cursor += 3;
+      new_frame(GFEC);
+      rs_burst(0, 400, 32);
+      rs_burst(1, 420, 32);
+      rs_burst(2, 380, 32);
+      rs_burst(3, 700, 32);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      new_frame(GFEC);
+      gfec_random_errors(8, 1);
       f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
@@ -939,6 +1023,21 @@ package fecrx_tb_schedule;
             note_error("no four-error lane pattern found");
       light_lane_errors(20, 3);
       f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
+
+      // stage-two corrections in every codeword of two frames in a row
+      new_frame(EFEC);
+      for (int k = 0; k < 3; k++)
+        if (!stage_two_row(k == 2 ? 3 : k, 41 * k))
+          note_error("no stage-two row pattern found");
+      f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
+      new_frame(EFEC);
+      for (int k = 0; k < 2; k++)
+        if (!stage_two_row(k + 1, 7 + 53 * k))
+          note_error("no stage-two row pattern found");
+      light_lane_errors(12, 3);
+      f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
+      if (f_stage_two[f - 1] != 0 || f_stage_two[f] != 0)
+        note_error("stage-two row pattern left a codeword uncorrectable in the reference");
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
     endfunction
@@ -1064,6 +1163,18 @@ package fecrx_tb_schedule;
       new_frame(EFEC);
       efec_random_errors(1);
       f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
+      // a valid drop in the cycle of the previous frame's last client word
+      new_frame(EFEC);
+      efec_random_errors(1);
+      f = add_frame(EFEC, BREAK_NONE, 0, 1000, 0);
+      new_frame(EFEC);
+      efec_random_errors(0);
+      f = add_frame(EFEC, BREAK_DROP, out_last(f) - cursor, 60, 0);
+      if (break_cycle(f) != out_last(f - 1))
+        note_error("break not in the cycle of the last client word");
+      new_frame(EFEC);
+      efec_random_errors(1);
+      f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
       for (int i = 0; i < frame_count; i++)
         if (f_break[i] == BREAK_NONE || f_break[i] == BREAK_LATE)
           frame_checks(i);
@@ -1118,6 +1229,25 @@ package fecrx_tb_schedule;
       f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
       frame_checks(4);
       frame_checks(6);
+
+      // Scan capture mode once frame 6 has left. The core reset cuts frame 8 in its output,
+      // and frame 9 starts in the release cycle, which only the synchronizer bypass allows.
+      cursor += 2200;
+      scan_capture(cursor - 20, MAX_CYCLES - 1);
+      new_frame(GFEC);
+      gfec_random_errors(4, 1);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      frame_checks(f);
+      new_frame(GFEC);
+      gfec_random_errors(2, 0);
+      f = add_frame(GFEC, BREAK_EARLY, 2540, 0, 0);
+      release_cycle = f_start[f] + 2540;
+      core_reset_window(f_start[f] + 2500, release_cycle);
+      f_break[f] = BREAK_NONE;
+      new_frame(GFEC);
+      gfec_random_errors(3, 0);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      frame_checks(f);
     endfunction
 
     static function void build_axi();
