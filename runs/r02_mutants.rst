@@ -44,5 +44,7 @@ Figure             Before          After
 =================  ==============  ==============
 mutants, all       28 of 30        30 of 30
 mutants, control   14 of 20        17 of 20
+lines covered      98.037 %        98.283 %
+branches covered   96.046 %        96.376 %
 bench time         32 s            34 to 37 s
 =================  ==============  ==============
