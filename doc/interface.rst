@@ -159,12 +159,16 @@ both set.
 AXI4-Lite transfers
 -------------------
 
-A write is taken in a cycle in which s_axi_awvalid and s_axi_wvalid are both high and no write
-response is pending. s_axi_awready and s_axi_wready are high together in that cycle, the write
-takes effect at its end, and s_axi_bvalid rises in the next cycle and holds until s_axi_bready.
-A read is taken in a cycle in which s_axi_arvalid is high and no read data is pending.
-s_axi_rdata holds the register's value as it was in that cycle, and s_axi_rvalid rises in the
-next cycle and holds until s_axi_rready. All cycles here are axi_clk cycles.
+s_axi_awready and s_axi_wready are high while the slave is out of reset, no write response is
+pending and that half of a write has not yet been taken. The address and the data of a write may
+come in the same cycle or in either order. A half that comes first is held, and the write takes
+effect at the end of the cycle in which its second half is taken, or of the cycle in which both
+are taken together. s_axi_bvalid rises in the next cycle and holds until s_axi_bready. A read is
+taken in a cycle in which s_axi_arvalid is high and no read data is pending (s_axi_arready is
+high exactly then). s_axi_rdata holds the register's value as it was in that cycle, and
+s_axi_rvalid rises in the next cycle and holds until s_axi_rready. The ready signals depend on
+the slave's state alone, never on the valid inputs of the same cycle. All cycles here are
+axi_clk cycles.
 
 Requests that meet
 ------------------
@@ -174,7 +178,9 @@ Requests in one axi_clk cycle                   Outcome
 ==============================================  ==================================================
 A STATUS event and a write of 1 to that bit     The bit ends set
 A count update and a read of that count         The read returns the value before the update
-A read and a write of one address               The read returns the value before the write
+A read and a write of one address               The read returns the value before the write,
+                                                taking the write's cycle as the one in which it
+                                                takes effect
 A frame-done event and a read of STATUS         The read returns the value before the event
 ==============================================  ==================================================
 

@@ -65,21 +65,36 @@ module fecrx_regs (
   end
 
   // Handshakes
-  logic write_take;
-  logic read_take;
+  // The ready signals come from registers alone, since the port budgets leave no time for a path
+  // from a valid input to a ready output. Address and data are taken as they come and held until
+  // the other arrives; the write takes effect in the cycle the second one is taken.
+  logic        address_held;
+  logic        data_held;
+  logic [7:0]  held_address;
+  logic [31:0] held_data;
+  logic        held_low_strobe;
+  logic        address_take;
+  logic        data_take;
+  logic        write_take;
+  logic        read_take;
 
-  assign write_take = active && s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid;
-  assign read_take = active && s_axi_arvalid && !s_axi_rvalid;
-  assign s_axi_awready = write_take;
-  assign s_axi_wready = write_take;
+  assign s_axi_awready = active && !s_axi_bvalid && !address_held;
+  assign s_axi_wready = active && !s_axi_bvalid && !data_held;
   assign s_axi_arready = active && !s_axi_rvalid;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
+
+  assign address_take = s_axi_awvalid && s_axi_awready;
+  assign data_take = s_axi_wvalid && s_axi_wready;
+  assign write_take = (address_take || address_held) && (data_take || data_held);
+  assign read_take = s_axi_arvalid && s_axi_arready;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
     end else begin
       if (write_take) begin
         s_axi_bvalid <= 1'b1;
@@ -91,18 +106,41 @@ module fecrx_regs (
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
+      if (write_take) begin
+        address_held <= 1'b0;
+        data_held <= 1'b0;
+      end else begin
+        address_held <= address_held || address_take;
+        data_held <= data_held || data_take;
+      end
     end
   end
 
-  logic       write_low_byte;
-  logic [5:0] write_word;
-  logic       unused_bits;
+  // Held halves of a write; meaningful only while their flags are set
+  always_ff @(posedge clock) begin
+    if (address_take) begin
+      held_address <= s_axi_awaddr;
+    end
+    if (data_take) begin
+      held_data <= s_axi_wdata;
+      held_low_strobe <= s_axi_wstrb[0];
+    end
+  end
+
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+  logic        write_low_byte;
+  logic [5:0]  write_word;
+  logic        unused_bits;
+
+  assign write_address = address_held ? held_address : s_axi_awaddr;
+  assign write_data = data_held ? held_data : s_axi_wdata;
 
   // Accesses are whole words, and every writable bit is in byte 0
-  assign unused_bits = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_wstrb[3:1], s_axi_wdata[31:4]};
+  assign unused_bits = ^{write_address[1:0], s_axi_araddr[1:0], s_axi_wstrb[3:1], write_data[31:4]};
 
-  assign write_low_byte = write_take && s_axi_wstrb[0];
-  assign write_word = s_axi_awaddr[7:2];
+  assign write_low_byte = write_take && (data_held ? held_low_strobe : s_axi_wstrb[0]);
+  assign write_word = write_address[7:2];
 
   // Core events, ignored while either side is in reset
   logic [1:0] frame_done_seen;
@@ -141,7 +179,7 @@ module fecrx_regs (
     if (!sync_reset_n) begin
       mode <= 1'b0;
     end else if (write_low_byte && (write_word == CONTROL_WORD)) begin
-      mode <= s_axi_wdata[0];
+      mode <= write_data[0];
     end
   end
 
@@ -167,8 +205,8 @@ module fecrx_regs (
   assign status_set[1] = (frame_done_new != 2'd0) && done_uncorrectable_flag;
   assign status_set[2] = lost_new != 2'd0;
   assign status_set[3] = dropped_new != 2'd0;
-  assign status_next = (status & ~({4{status_clear_strobe}} & s_axi_wdata[3:0])) | status_set;
-  assign irq_enable_next = (write_low_byte && (write_word == IRQ_ENABLE_WORD)) ? s_axi_wdata[3:0] : irq_enable;
+  assign status_next = (status & ~({4{status_clear_strobe}} & write_data[3:0])) | status_set;
+  assign irq_enable_next = (write_low_byte && (write_word == IRQ_ENABLE_WORD)) ? write_data[3:0] : irq_enable;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

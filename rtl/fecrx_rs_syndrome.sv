@@ -2,8 +2,9 @@
 // Each byte lane serves four codewords in turn from a ring of four accumulators that rotates
 // every cycle, so the codeword due for its next byte always sits at ring position 3 while a row
 // streams in (words of a frame arrive on consecutive cycles). At the row's last word the updated
-// ring is copied into a hand-off bank. That bank also rotates every cycle, and the solver takes
-// whichever unsolved codeword passes its head, while the next row accumulates.
+// ring is copied into a hand-off bank that holds still until the next row's end. A read register
+// steps through the bank one codeword a cycle, and the solver takes whichever unsolved codeword
+// passes it, while the next row accumulates.
 module fecrx_rs_syndrome (
   input  logic         clock,
   input  logic         reset_n,
@@ -41,6 +42,9 @@ module fecrx_rs_syndrome (
   logic [127:0] ring [4][4];
   logic [127:0] ring_next [4][4];
   logic [127:0] handoff_bank_data [16];
+  logic         bank_load;
+  logic [3:0]   bank_phase;
+  logic [3:0]   next_phase;
   logic [1:0]   allocation_bank;
   logic         word_aborted;
   logic         handoff_aborted;
@@ -90,18 +94,17 @@ module fecrx_rs_syndrome (
   end
 
   // hand-off bank
-  // After the row's last word (group 3) the ring holds group 3 - p at position p. The bank
-  // has no reset because the solver reads it only after a hand-off.
+  // After the row's last word (group 3) the ring holds group 3 - p at position p. The bank loads
+  // only then, so its flops share one clock gate and need no feedback mux. It has no reset
+  // because the solver reads it only after a hand-off.
+  assign bank_load = word_valid && word_row_end;
+
   always_ff @(posedge clock) begin
-    if (word_valid && word_row_end) begin
+    if (bank_load) begin
       for (int group = 0; group < 4; group++) begin
         for (int lane = 0; lane < 4; lane++) begin
           handoff_bank_data[4 * group + lane] <= ring_next[lane][3 - group];
         end
-      end
-    end else begin
-      for (int codeword = 0; codeword < 16; codeword++) begin
-        handoff_bank_data[codeword] <= handoff_bank_data[(codeword + 1) % 16];
       end
     end
   end
@@ -109,14 +112,27 @@ module fecrx_rs_syndrome (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       handoff_codeword <= '0;
-    end else if (word_valid && word_row_end) begin
+    end else if (bank_load) begin
       handoff_codeword <= '0;
     end else begin
       handoff_codeword <= handoff_codeword + 4'd1;
     end
   end
 
-  assign handoff_syndromes = handoff_bank_data[0];
+  // read register
+  // The read position has no reset, like the bank, so that after a reset in mid-row the register
+  // still shows the codeword sequence of a bank that kept turning through the reset.
+  always_ff @(posedge clock) begin
+    if (bank_load) begin
+      bank_phase <= '0;
+      handoff_syndromes <= ring_next[0][3];
+    end else begin
+      bank_phase <= next_phase;
+      handoff_syndromes <= handoff_bank_data[next_phase];
+    end
+  end
+
+  assign next_phase = bank_phase + 4'd1;
 
   // row record for the solver and the corrector
   // A cut reported while the row's last word is on its way drops the row here; a cut in the

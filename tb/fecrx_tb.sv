@@ -513,6 +513,8 @@ module fecrx_tb;
         end
       end
       OP_SPLIT_WRITE: begin
+        // address and data in separate cycles: the first half is taken at once and held, and the
+        // write takes effect in the cycle the second half is taken
         s_axi_awaddr = 8'(schedule::op_addr[i]);
         s_axi_wdata = schedule::op_data[i];
         s_axi_wstrb = 4'hF;
@@ -520,17 +522,35 @@ module fecrx_tb;
           s_axi_wvalid = 1;
         else
           s_axi_awvalid = 1;
+        axi_sample();
+        if ((schedule::op_flags[i] & F_REVERSED) != 0 ? s_axi_wready !== 1'b1 : s_axi_awready !== 1'b1)
+          fail("idle slave did not take the first half of a write");
+        axi_edge();
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        // the taken half's bus changes; the held copy must be used
+        if ((schedule::op_flags[i] & F_REVERSED) != 0)
+          s_axi_wdata = ~schedule::op_data[i];
+        else
+          s_axi_awaddr = 8'(REG_CONTROL);
         for (int k = 0; k < 3; k++) begin
           axi_sample();
-          if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1)
-            fail("write channel ready with only one of awvalid and wvalid");
+          if (s_axi_bvalid !== 1'b0)
+            fail("write response before the second half of the write");
+          if ((schedule::op_flags[i] & F_REVERSED) != 0 ? s_axi_wready !== 1'b0 : s_axi_awready !== 1'b0)
+            fail("write channel ready again for a half already taken");
           axi_edge();
         end
-        s_axi_awvalid = 1;
-        s_axi_wvalid = 1;
+        if ((schedule::op_flags[i] & F_REVERSED) != 0) begin
+          s_axi_awaddr = 8'(schedule::op_addr[i]);
+          s_axi_awvalid = 1;
+        end else begin
+          s_axi_wdata = schedule::op_data[i];
+          s_axi_wvalid = 1;
+        end
         axi_sample();
-        if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
-          fail("write not taken once awvalid and wvalid are both high");
+        if ((schedule::op_flags[i] & F_REVERSED) != 0 ? s_axi_awready !== 1'b1 : s_axi_wready !== 1'b1)
+          fail("second half of a write not taken");
         schedule::apply_write(schedule::op_addr[i], schedule::op_data[i], 4'hF, 2 * axi_cycle);
         axi_edge();
         s_axi_awvalid = 0;
