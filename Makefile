@@ -1,0 +1,158 @@
+# fecrx implementation flow
+
+BUILD := build/flow
+OPENROAD := openroad -no_init -exit
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+# RTL from design.json; SCRATCH names another file list while the RTL is incomplete.
+ifdef SCRATCH
+RTL := $(wildcard $(SCRATCH)/*.sv)
+else
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
+export FECRX_RTL := $(RTL)
+
+SETUP := flow/setup.tcl
+SDC := constraints/fecrx.sdc constraints/fecrx_shift.sdc
+
+# Stage inputs
+# A stage is redone when the content of its inputs changes: each stage's inputs are hashed into a
+# stamp, which is rewritten only when the hash differs.
+INPUTS_synth := $(RTL) flow/synth.tcl scripts/abc_liberty.py $(SETUP)
+INPUTS_scan := flow/scan.tcl $(SETUP)
+INPUTS_floorplan := flow/floorplan.tcl $(SETUP)
+INPUTS_pdn := flow/pdn.tcl $(SETUP)
+INPUTS_global := flow/global.tcl flow/stitch.tcl flow/spares.tcl scripts/spare_grid.py $(SETUP) $(SDC)
+INPUTS_place := flow/place.tcl flow/spares.tcl flow/reports.tcl $(SETUP) $(SDC)
+INPUTS_cts := flow/cts.tcl flow/reports.tcl $(SETUP) $(SDC)
+INPUTS_grt := flow/grt.tcl flow/reports.tcl $(SETUP) $(SDC)
+INPUTS_route := flow/route.tcl $(SETUP) $(SDC)
+INPUTS_final := flow/finish.tcl $(SETUP) $(SDC)
+INPUTS_views := flow/timing_model.tcl $(SETUP) $(SDC)
+INPUTS_eco := flow/eco.tcl flow/reports.tcl $(SETUP) $(SDC)
+
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: ci synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
+        check-floorplan-cases timing-reports image signoff clean
+
+synth: $(BUILD)/synth.v
+scan: $(BUILD)/scan.odb
+floorplan: $(BUILD)/pdn.odb
+pdn: $(BUILD)/pdn.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@test -n "$(RTL)" || (echo "no RTL files: design.json has no file list" && false)
+	$(OPENROAD) -log $(BUILD)/views.log flow/setup.tcl
+	python3 scripts/abc_liberty.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/views/abc_cells_slow.lib
+	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log && false)
+	@grep -A3 "cells$$" $(BUILD)/synth_stat.txt | head -4
+
+$(BUILD)/scan.odb: $(BUILD)/synth.v $(BUILD)/scan.hash
+	$(OPENROAD) -log $(BUILD)/scan.log flow/scan.tcl
+
+$(BUILD)/floorplan.odb: $(BUILD)/scan.odb $(BUILD)/floorplan.hash
+	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(BUILD)/pdn.hash
+	$(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+$(BUILD)/global.odb: $(BUILD)/pdn.odb $(BUILD)/global.hash
+	$(OPENROAD) -log $(BUILD)/global.log flow/global.tcl
+
+$(BUILD)/place.odb: $(BUILD)/global.odb $(BUILD)/place.hash
+	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.hash
+	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.hash
+	$(OPENROAD) -log $(BUILD)/grt.log flow/grt.tcl
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
+	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.hash
+	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.hash
+	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
+# Liberty views, one corner a session
+views: $(BUILD)/views/fecrx_slow.lib $(BUILD)/views/fecrx_fast.lib
+
+$(BUILD)/views/fecrx_%.lib: $(BUILD)/final.odb $(BUILD)/views.hash
+	FECRX_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/timing_model.tcl
+
+# Timing of a stage's database in every mode at the slow corner
+STAGE ?= place
+timing-reports: $(BUILD)/$(STAGE).odb
+	for mode in gfec efec shift; do \
+	    FECRX_STAGE=$(STAGE) FECRX_MODE=$$mode $(OPENROAD) -log $(BUILD)/timing_$(STAGE)_$$mode.log flow/report_timing.tcl || exit 1; \
+	done
+
+# Layout picture without the supply nets
+image:
+	FECRX_DB=$(BUILD)/$(STAGE).odb FECRX_PNG=$(BUILD)/$(STAGE).png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# CI: synthesis through global placement, then the constraint, placement and supply checks, the
+# floorplan script and the early sign-off run. Every step runs; the target fails if any failed.
+ci-flow: $(BUILD)/global.odb
+	@status=0; \
+	$(MAKE) ci-checks || status=1; \
+	$(MAKE) check-floorplan-cases || status=1; \
+	signoff run signoff/fecrx.toml --early $(BUILD)/global.odb --out $(BUILD)/early || status=1; \
+	exit $$status
+
+ci-checks:
+	FECRX_DB=$(BUILD)/global.odb $(OPENROAD) -log $(BUILD)/ci_checks.log flow/ci_checks.tcl
+	FECRX_DB=$(BUILD)/global.odb FECRX_JSON=$(BUILD)/global.json $(OPENROAD) -log $(BUILD)/dump.log flow/dump_layout.tcl
+	python3 scripts/check_floorplan.py $(BUILD)/global.json --netlist $(BUILD)/synth.v
+
+# Each check of the floorplan script fails on its own bad input.
+check-floorplan-cases:
+	python3 scripts/check_floorplan.py tests/cases/floorplan/good_layout.json \
+	    --netlist tests/cases/floorplan/good_netlist.v > $(BUILD)/case.out || (cat $(BUILD)/case.out && false)
+	@for case in tests/cases/floorplan/bad_*.json; do \
+	    netlist=tests/cases/floorplan/good_netlist.v; \
+	    if [ -f $${case%.json}.v ]; then netlist=$${case%.json}.v; fi; \
+	    settings=flow/setup.tcl; \
+	    if [ -f $${case%.json}.tcl ]; then settings=$${case%.json}.tcl; fi; \
+	    expected=$$(sed -n 's/^ *"expect_fail": *"\([^"]*\)".*/\1/p' $$case); \
+	    if python3 scripts/check_floorplan.py $$case --netlist $$netlist --settings $$settings > $(BUILD)/case.out; then \
+	        echo "FAIL $$case: the floorplan script passed a bad input"; exit 1; \
+	    fi; \
+	    if ! grep -q "^FAIL $$expected:" $(BUILD)/case.out; then \
+	        echo "FAIL $$case: '$$expected' did not fail"; cat $(BUILD)/case.out; exit 1; \
+	    fi; \
+	    echo "PASS $$case: '$$expected' failed as expected"; \
+	done
+
+# Continuous integration: model tests, the bench with coverage and mutants, and the flow through
+# global placement with its checks.
+ci:
+	@mkdir -p $(BUILD)
+	python3 -m pytest -q -p no:cacheprovider tests/model
+	signoff run signoff/fecrx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) ci-flow
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final views
+	signoff run signoff/fecrx.toml --out build/signoff-full
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,272 @@
+# Floorplan of fecrx: outline, SRAM stack, list RAM, keep-out, pins, taps
+
+source flow/setup.tcl
+load_stage scan
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set microns [$block getDbUnitsPerMicron]
+
+proc snap_up {value origin pitch} {
+    return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}]
+}
+proc snap_down {value origin pitch} {
+    return [expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}]
+}
+
+proc masters_named {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Standard-cell area of the scan netlist
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($microns * $microns)}]
+    }
+}
+
+# Macros
+set buffer_macros [masters_named sky130_sram_2kbyte_1rw1r_32x512_8]
+if {[llength $buffer_macros] != 9} {
+    error "expected 9 frame buffer macros, found [llength $buffer_macros]"
+}
+set buffer_master [[lindex $buffer_macros 0] getMaster]
+set macro_width [expr {[$buffer_master getWidth] / double($microns)}]
+set macro_height [expr {[$buffer_master getHeight] / double($microns)}]
+
+set list_macros [masters_named sky130_sram_1kbyte_1rw1r_32x256_8]
+if {[llength $list_macros] != 1} {
+    error "expected 1 list RAM macro, found [llength $list_macros]"
+}
+set list_macro [lindex $list_macros 0]
+set list_width [expr {[[$list_macro getMaster] getWidth] / double($microns)}]
+set list_height [expr {[[$list_macro getMaster] getHeight] / double($microns)}]
+
+# Channels
+# Every SRAM edge carries pins, so every edge gets a channel: 60 um between macros, 40 um between
+# a macro and logic or the core edge.
+set channel_inner 60.0
+set channel_outer 40.0
+set capture_room 15.0
+set stack_width [expr {3 * $macro_width + 2 * $channel_inner + 2 * $channel_outer}]
+set stack_height [expr {3 * $macro_height + 2 * $channel_inner + 2 * $channel_outer}]
+
+# Outline
+# The die is sized from the cell area. At 45% utilization the placeable area, the core less the
+# stack, the list RAM with its channels and the keep-out, is the cell area over 0.45. The keep-out
+# takes 8% of the die, and the list RAM's channel box shares 20 um with the stack's top channel.
+# The die grows in steps of 10 um of height at 3:2 until the placeable area suffices.
+set utilization_target 0.45
+set keepout_share 0.08
+set core_margin_x 5.52
+set core_margin_y 5.44
+set list_blocked [expr {($list_width + 2 * $channel_outer) * ($list_height + $channel_inner)}]
+set die_height [expr {10.0 * ceil(($stack_height + $list_height + $channel_inner + $channel_outer + 2 * $core_margin_y) / 10.0)}]
+while 1 {
+    set die_width [expr {1.5 * $die_height}]
+    set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
+    set placeable [expr {$core_area - $stack_width * $stack_height - $list_blocked - $keepout_share * $die_width * $die_height}]
+    if {$placeable * $utilization_target >= $cell_area} {
+        break
+    }
+    set die_height [expr {$die_height + 10.0}]
+}
+puts [format "Floorplan: cell area %.0f um2, die %.0f x %.0f um" $cell_area $die_width $die_height]
+
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $platform/make_tracks.tcl
+set_layers
+
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($microns)}]
+set core_lly [expr {[$core yMin] / double($microns)}]
+set core_urx [expr {[$core xMax] / double($microns)}]
+set core_ury [expr {[$core yMax] / double($microns)}]
+set site_width 0.46
+set row_height 2.72
+
+# Strips beside the stack
+# The syndrome units read every line word and hold most of the flops, so the west strip next to
+# the line pins gets two thirds of the width left beside the stack, and the readout's east strip
+# one third. The keep-out spans the north band's height at the east edge.
+set west_strip_width [expr {round(2.0 / 3.0 * ($core_urx - $core_llx - $stack_width)) + $core_llx}]
+set keepout_width [expr {5.0 * round($keepout_share * $die_width * $die_height / ($die_height - $core_lly - $stack_height) / 5.0)}]
+
+# Frame buffer stack
+# Macro k holds the ring addresses k mod 9. It sits in row k div 3 from the south and column
+# k mod 3 from the west; the ring index is the first index in the instance's name. Rows alternate
+# R0 and MX, so the read pins of rows 0 and 1 share the lower inner channel and the write pins of
+# rows 1 and 2 share the upper one.
+set stack_llx $west_strip_width
+set stack_lly $core_lly
+set column_x {}
+set x [snap_up [expr {$stack_llx + $channel_outer}] $core_llx $site_width]
+foreach column {0 1 2} {
+    lappend column_x $x
+    set x [snap_up [expr {$x + $macro_width + $channel_inner}] $core_llx $site_width]
+}
+set row_y {}
+set y [snap_up [expr {$stack_lly + $channel_outer}] $core_lly $row_height]
+foreach row {0 1 2} {
+    lappend row_y $y
+    set y [snap_up [expr {$y + $macro_height + $channel_inner}] $core_lly $row_height]
+}
+
+foreach inst $buffer_macros {
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> ring_index]} {
+        error "no ring index in [$inst getName]"
+    }
+    set row [expr {$ring_index / 3}]
+    set column [expr {$ring_index % 3}]
+    set orientation [expr {$row % 2 ? "MX" : "R0"}]
+    place_macro -macro_name [$inst getName] -orientation $orientation \
+        -location [list [lindex $column_x $column] [lindex $row_y $row]]
+    $inst setPlacementStatus FIRM
+}
+
+# place_macro moves each macro by a fraction of a track to align its pins, so the stack's outline
+# is taken from where the macros landed.
+set stack_urx 0
+set stack_ury 0
+foreach inst $buffer_macros {
+    set stack_urx [expr {max($stack_urx, [[$inst getBBox] xMax] / double($microns) + $channel_outer)}]
+    set stack_ury [expr {max($stack_ury, [[$inst getBBox] yMax] / double($microns) + $channel_outer)}]
+}
+
+# Keep-out for the chip's process monitor
+# North-east corner, from the stack's top channel up to the die edge. It gets no rows, pins,
+# cells or wires below met5.
+set keepout_llx [expr {$die_width - $keepout_width}]
+set keepout_lly $stack_ury
+set keepout [list $keepout_llx $keepout_lly $die_width $die_height]
+
+# List RAM
+# North band, east of the die's centre, against the keep-out's channel. Its write pins face the
+# stack's row 2 read pins across one inner channel.
+# place_macro moves a macro up to one met4 pitch to align its pins, hence the extra micron.
+set list_x [snap_down [expr {$keepout_llx - $channel_outer - $list_width - 1.0}] $core_llx $site_width]
+set list_y [snap_up [expr {[lindex $row_y 2] + $macro_height + $channel_inner}] $core_lly $row_height]
+if {$list_y + $list_height + $channel_outer > $core_ury} {
+    error "list RAM leaves less than $channel_outer um to the core's north edge"
+}
+if {$list_x + $list_width / 2 < $die_width / 2} {
+    error "list RAM is west of the die's centre"
+}
+place_macro -macro_name [$list_macro getName] -orientation R0 -location [list $list_x $list_y]
+$list_macro setPlacementStatus FIRM
+
+# Rows
+# Rows are cut around the macros by the tap step; here they end at the keep-out.
+set keepout_llx_dbu [expr {round($keepout_llx * $microns)}]
+set keepout_lly_dbu [expr {round($keepout_lly * $microns)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_lly_dbu || [$box xMax] <= $keepout_llx_dbu} {
+        continue
+    }
+    set site [$row getSite]
+    set site_dbu [$site getWidth]
+    set sites [expr {($keepout_llx_dbu - [$box xMin]) / $site_dbu}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_dbu
+    }
+}
+
+create_blockage -region $keepout
+foreach layer {met1 met2 met3 met4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($keepout_llx * $microns)}] [expr {round($keepout_lly * $microns)}] \
+        [expr {round($die_width * $microns)}] [expr {round($die_height * $microns)}]
+}
+
+# Channel blockages
+# Soft blockages keep global placement out of the inner channels, which otherwise fill with logic
+# and overflow at their mouths. A strip along each macro edge stays open for the capture and
+# write-back registers of that macro.
+set bottom_edges [list $stack_lly]
+set top_edges {}
+foreach y $row_y {
+    lappend top_edges $y
+    lappend bottom_edges [expr {$y + $macro_height}]
+}
+foreach lower [lrange $bottom_edges 0 2] upper $top_edges {
+    set from [expr {$lower + ($lower == $stack_lly ? 0 : $capture_room)}]
+    set to [expr {$upper - $capture_room}]
+    if {$to > $from} {
+        create_blockage -soft -region [list [expr {$stack_llx + $channel_outer}] $from [expr {$stack_urx - $channel_outer}] $to]
+    }
+}
+foreach left [lrange $column_x 0 1] right [lrange $column_x 1 2] {
+    set from [expr {$left + $macro_width + $capture_room}]
+    set to [expr {$right - $capture_room}]
+    create_blockage -soft -region [list $from [lindex $row_y 0] $to [expr {[lindex $row_y 2] + $macro_height}]]
+}
+
+# Regions for the utilization reports
+set regions [dict create \
+    west [list $core_llx $core_lly $stack_llx $stack_ury] \
+    east [list $stack_urx $core_lly $core_urx $keepout_lly] \
+    north [list $core_llx $stack_ury $keepout_llx $core_ury] \
+    stack [list $stack_llx $core_lly $stack_urx $stack_ury]]
+dict for {name box} $regions {
+    odb::dbStringProperty_create $block fecrx_region_$name $box
+}
+odb::dbStringProperty_create $block fecrx_keepout $keepout
+odb::dbStringProperty_create $block fecrx_channels [list $channel_inner $channel_outer]
+
+# Taps
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 0 -halo_width_y 0
+
+# Pins
+# Line stream and core clock west, client stream east below the keep-out, AXI north west of the
+# keep-out, scan south. Nothing on the keep-out's two die edges.
+set west_pins [concat core_clk core_rst_n [lmap p [get_ports line_*] {get_name $p}]]
+set east_pins [lmap p [get_ports client_*] {get_name $p}]
+set north_pins [concat [lmap p [get_ports s_axi_*] {get_name $p}] irq axi_clk axi_rst_n]
+set south_pins [lmap p [get_ports scan_*] {get_name $p}]
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_lly + 20}]-[expr {$stack_ury - 20}]
+set_io_pin_constraint -pin_names $east_pins -region right:[expr {$core_lly + 20}]-[expr {$keepout_lly - 20}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$core_llx + 20}]-[expr {$keepout_llx - 20}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$stack_llx + 40}]-[expr {$stack_urx - 40}]
+exclude_io_pin_region -region top:$keepout_llx-$die_width
+exclude_io_pin_region -region right:$keepout_lly-$die_height
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 4 -corner_avoidance 20
+
+# Supplies
+add_global_connection -net VPWR -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net VGND -inst_pattern .* -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+
+# Utilization at the floorplan
+# Standard-cell area over the core less the macros with their channels and the keep-out: the
+# stack's box, the list RAM's box widened by its channels above the stack's box, and the
+# keep-out's part of the core.
+set list_box [$list_macro getBBox]
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+set stack_area [expr {($stack_urx - $stack_llx) * ($stack_ury - $core_lly)}]
+set list_area [expr {($list_width + 2 * $channel_outer) * ([$list_box yMax] / double($microns) + $channel_outer - $stack_ury)}]
+set keepout_area [expr {($core_urx - $keepout_llx) * ($core_ury - $keepout_lly)}]
+set placeable [expr {$core_area - $stack_area - $list_area - $keepout_area}]
+odb::dbDoubleProperty_create $block fecrx_floorplan_cell_area $cell_area
+odb::dbDoubleProperty_create $block fecrx_floorplan_placeable_area $placeable
+puts [format "Floorplan: cell area %.0f um2, placeable %.0f um2, utilization %.1f%%" \
+    $cell_area $placeable [expr {100.0 * $cell_area / $placeable}]]
+puts [format "Floorplan: keep-out %.0f x %.0f um, %.2f%% of the outline" \
+    $keepout_width [expr {$die_height - $keepout_lly}] \
+    [expr {100.0 * $keepout_width * ($die_height - $keepout_lly) / ($die_width * $die_height)}]]
+
+stage_done floorplan

@@ -1,0 +1,26 @@
+# Global placement, scan chains and spare groups
+
+source flow/setup.tcl
+source flow/stitch.tcl
+source flow/spares.tcl
+load_stage pdn
+read_constraints
+apply_dont_use
+
+# Global placement
+# Wirelength-driven at a target density a little above the floorplan's utilization, so the west
+# strip does not pack tight beside the line pins. Timing-driven placement ran its first buffering
+# pass for over seven minutes at this size without finishing, so timing is left to the repair
+# after placement. With the stock density penalty the placer diverged near an overflow of 0.2,
+# and a slower rise converged.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -density 0.60 -max_phi_coef 1.03
+
+stitch_scan_chains
+place_spare_groups
+
+# Legal placement
+# The placer leaves some cells over the keep-out's edge, and the CI checks read this database.
+detailed_placement
+
+stage_done global

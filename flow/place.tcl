@@ -1,0 +1,43 @@
+# Repair and detailed placement
+
+source flow/setup.tcl
+source flow/spares.tcl
+source flow/reports.tcl
+load_stage global
+read_constraints
+free_test_inputs
+apply_dont_use
+
+# Spare gates stay as placed and sized. Their flops stay free, or the tree builder stops on them.
+set spare_cells {}
+dict for {prefix members} [spare_groups] {
+    foreach inst $members {
+        lappend spare_cells $inst
+        if {![string match *sdf* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup repair at placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+
+# Legal placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_region_utilization
+report_timing_summary slow
+
+stage_done place

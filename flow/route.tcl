@@ -1,0 +1,28 @@
+# Detailed routing on met1 to met4
+
+source flow/setup.tcl
+source flow/reports.tcl
+load_stage grt
+set ::clock_tree_built 1
+read_constraints
+
+set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antennas after routing
+# Each repair needs another routing pass, so at most three are made.
+for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas -report_file $build/route_antennas.rpt]} {
+        break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $build/route_antennas.rpt
+
+if {![design_is_routed]} {
+    error "design has unrouted nets"
+}
+report_design_area
+stage_done route

@@ -1,0 +1,118 @@
+# Scan chain stitching by placement
+
+# Clock port behind a register's clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input ""
+        foreach pin {CLK A} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL"} {
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set iterm $input
+    }
+    return ""
+}
+
+# Sixteen chains. The axi_clk registers form the last chain alone, so no chain changes clock and
+# none needs a lockup latch. The core_clk registers are ordered along a serpentine of horizontal
+# bands across the die and cut into equal chains, so each chain stays in one neighbourhood.
+# Falling-edge registers go first in their chain.
+proc stitch_scan_chains {{chains 16} {band 120.0}} {
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set core_flops {}
+    set axi_flops {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sky130_fd_sc_hd__sdf* $master]} {
+            continue
+        }
+        set source [clock_source [$inst findITerm CLK]]
+        lassign [$inst getLocation] x y
+        set x [expr {$x / double($microns)}]
+        set y [expr {$y / double($microns)}]
+        set row [expr {int($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        set falling [string match *sdfrtn* $master]
+        if {$source eq "axi_clk"} {
+            lappend axi_flops [list $falling $row $key $inst]
+        } elseif {$source eq "core_clk"} {
+            lappend core_flops [list $falling $row $key $inst]
+        } else {
+            error "scan flop [$inst getName] has no clock port behind it"
+        }
+    }
+    set ordered [lsort -real -index 2 $core_flops]
+    set ordered [lsort -integer -index 1 $ordered]
+    set core_order [lmap entry $ordered {lindex $entry 3}]
+    set per_chain [expr {int(ceil([llength $core_order] / double($chains - 1)))}]
+    set assignments {}
+    for {set chain 0} {$chain < $chains - 1} {incr chain} {
+        set members [lrange $core_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+        lappend assignments $chain $members
+    }
+    set axi_ordered [lsort -real -index 2 [lsort -integer -index 1 $axi_flops]]
+    lappend assignments [expr {$chains - 1}] [lmap entry $axi_ordered {lindex $entry 3}]
+
+    set lengths {}
+    foreach {chain members} $assignments {
+        set falling {}
+        set rising {}
+        foreach inst $members {
+            if {[string match *sdfrtn* [[$inst getMaster] getName]]} {
+                lappend falling $inst
+            } else {
+                lappend rising $inst
+            }
+        }
+        set members [concat $falling $rising]
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach inst $members {
+            set scan_input [$inst findITerm SCD]
+            if {[$scan_input getNet] ne "NULL"} {
+                $scan_input disconnect
+            }
+            $scan_input connect $previous
+            set output [$inst findITerm Q]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                $output connect $previous
+            }
+        }
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        $port disconnect
+        $port connect $previous
+        if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+            set tie [[lindex [$old getITerms] 0] getInst]
+            if {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                [lindex [$old getITerms] 0] disconnect
+            }
+        }
+        lappend lengths [llength $members]
+    }
+    puts "Scan chains: lengths $lengths"
+    odb::dbStringProperty_create $block fecrx_scan_chain_lengths $lengths
+}
