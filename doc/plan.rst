@@ -207,6 +207,50 @@ clock, so that a reset of one domain alone never changes a crossing signal betwe
 (second review case 4). Core events reach the AXI side as toggles beside stable snapshots, and
 the AXI side takes no event while the core is in reset.
 
+Size
+----
+
+The requirements plan about 37,000 cells with six locators, and the architecture estimated
+48,000. The first synthesis of the whole design, with LOCATORS = 6, gave 114,346 cells
+(1.07 mm2 of cells, commit 65134c8, Yosys with ABC at the clock period and inferred clock gates).
+Each further locator adds about 3,750 cells, so LOCATORS stays at 6, the setting nearest the
+plan. The count is three times the plan for reasons of structure, not of mapping:
+
+- Every unit keeps its state in flops. The two stage-two syndrome arrays are 7,680 flops, the
+  GFEC syndromes and their hand-off 4,096, the stage-one syndromes and roots about 4,000, and the
+  whole design about 24,700, so flops alone exceed the planned cell count.
+- Each stored bit needs a gate or two beside its flop to load, add or clear it, and the random
+  access of stage-one corrections into the stage-two update array needs a 128-way read select.
+- The GFEC solver has 26 general GF(2^8) multipliers and each locator a Forney inverse.
+
+Two changes cut the count without changing function: a GFEC hand-off bank that loads behind a
+clock gate instead of loading and rotating (about 4,000 cells), and an ABC cost that counts cells
+as well as area, which maps a select into one mux cell rather than three NAND cells. With both,
+the synthesis of commit 202cec3 gives 99,585 cells, of which 91,709 are logic cells (buffers and
+ties aside), and 1.10 mm2. The planned size in the specification is therefore corrected to about
+100,000 cells with LOCATORS = 6. The
+locked sign-off ceiling of 74,000 cells, with its 1.5 allowance, still holds this count. The die
+grows with it, since the floorplan keeps 45% utilization: the floorplan script derives the
+outline from the synthesized cell area at 3:2.
+
+Known limits
+------------
+
+- The closed-form solver takes D = 0 with S1 != 0 as one error without checking S5 = S1^5. A
+  four-error pattern that gives D = 0 (for example stage-one degrees 64, 353, 369 and 938) is then
+  miscorrected by one more bit instead of being counted uncorrectable. With three errors or fewer
+  D = 0 occurs only for a single error, so correction power is not affected. In 20,000 random
+  four-error lanes the model met this branch 21 times.
+- Four errors in a lane are not always detected. In the model, 16% of random four-error lanes
+  have three roots and are miscorrected, which is the nature of a t = 3 code, not of this design.
+- The frame tag that follows a frame through the decoders is one bit. A frame cut within its
+  first few words, between two whole frames, can make the egress attribute a count to the wrong
+  frame record.
+- Stage-one counts reach the egress after row 3's write-back has drained, within one row time
+  of the frame's end, since the egress needs them only at the frame's last client word. The
+  write-back of a row must drain before the next row's search ends; the corrector takes a word
+  at most every second cycle and the buffer every third, which leaves several hundred cycles.
+
 Test, spares and the B0 stepping
 --------------------------------
 
@@ -215,7 +259,8 @@ Scan flops, clock gates and reset synchronizers are bypassed or held by scan_mod
 
 Spare groups of two scan flops on the clock tree and in the chains, NAND2, NOR2, two inverters,
 XOR2, MUX2 and tie-high and tie-low cells sit on a grid, so that every placeable point is within
-100 um of one. That takes about 110 groups, about 2.4% of the instances at the planned size.
+100 um of one. On the corrected outline that takes about 190 groups. The design has 230, of which
+ten are clocked by axi_clk for the B0 status bit, about 2% of the instances.
 
 B0 change 1 needs each GFEC codeword's solved count beside the readout correction enable, on the
 net codeword_solved_count. B0 change 2 needs a per-frame stage-two-uncorrectable event in the

@@ -32,20 +32,6 @@ module fecrx_bch_frame_search
   localparam int PAYLOAD_WORDS = 956;
   localparam int PARITY_END = 988;
 
-  // Constant powers of alpha
-  function automatic logic [1022:0][9:0] power_table();
-    logic [1022:0][9:0] powers;
-    logic [9:0] value;
-    value = 10'h001;
-    for (int e = 0; e < GF1024_ORDER; e++) begin
-      powers[e] = value;
-      value = gf1024_multiply_alpha(value);
-    end
-    return powers;
-  endfunction
-
-  localparam logic [1022:0][9:0] ALPHA = power_table();
-
   // {alpha^(-3 top), alpha^(-2 top), alpha^(-top)} by word position, top being the degree of bit 31:
   // 31 for the parity word (position 0), 32 p + 29 for a pair half (position p >= 1)
   function automatic logic [31:0][29:0] top_table();

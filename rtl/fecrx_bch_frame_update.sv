@@ -50,34 +50,6 @@ module fecrx_bch_frame_update
   localparam int PARITY_END = 988;
   localparam int SWEEP_END = STAGE_TWO_SOLVE_START + 127;
 
-  // Constant powers of alpha
-  function automatic logic [1022:0][9:0] power_table();
-    logic [1022:0][9:0] powers;
-    logic [9:0] value;
-    value = 10'h001;
-    for (int e = 0; e < GF1024_ORDER; e++) begin
-      powers[e] = value;
-      value = gf1024_multiply_alpha(value);
-    end
-    return powers;
-  endfunction
-
-  localparam logic [1022:0][9:0] ALPHA = power_table();
-
-  // {alpha^(5 base), alpha^(3 base), alpha^base} by word position: position 0 is the parity word
-  // (base 0), position p >= 1 a pair half with base 32 p - 2
-  function automatic logic [31:0][29:0] base_table();
-    logic [31:0][29:0] powers;
-    int base;
-    for (int p = 0; p < 32; p++) begin
-      base = p == 0 ? 0 : 32 * p - 2;
-      powers[p] = {ALPHA[(5 * base) % GF1024_ORDER], ALPHA[(3 * base) % GF1024_ORDER], ALPHA[base % GF1024_ORDER]};
-    end
-    return powers;
-  endfunction
-
-  localparam logic [31:0][29:0] BASE_POWERS = base_table();
-
   function automatic logic [31:0][29:0] bit_table();
     logic [31:0][29:0] powers;
     for (int b = 0; b < 32; b++) begin
@@ -208,7 +180,7 @@ module fecrx_bch_frame_update
     if (place_valid) begin
       weight_tag <= place_tag;
       weight_codeword <= place_codeword;
-      weight_base <= BASE_POWERS[place_position];
+      weight_base <= STAGE_TWO_BASE_POWERS[place_position];
       weight_bit <= BIT_POWERS[place_bit];
     end
   end

@@ -216,10 +216,14 @@ module fecrx_bch_row_corrector
   // A word may be asked again only three cycles after its last request was accepted, since the
   // buffer writes it back two cycles after reading it
   assign hazard = (wb_valid && (request_column == merge_column)) || (last_accepted && (last_column == merge_column));
-  assign merge_move = merge_valid && (!wb_valid || wb_ready) && !hazard && !(column_valid && same_word);
-  assign column_move = column_valid && (!merge_valid || same_word || merge_move);
-  assign fetch_move = fetch_valid && (!column_valid || column_move);
-  assign pick_move = pick_valid && (!fetch_valid || fetch_move);
+
+  // Each stage moves only into a stage that is empty at the start of the cycle, so no ready signal
+  // runs back through the stages in one cycle. That halves the stages' rate, and the buffer takes
+  // a new word at most every third cycle anyway.
+  assign merge_move = merge_valid && !wb_valid && !hazard && !(column_valid && same_word);
+  assign column_move = column_valid && (!merge_valid || same_word);
+  assign fetch_move = fetch_valid && !column_valid;
+  assign pick_move = pick_valid && !fetch_valid;
   assign pick_take = !pick_valid || pick_move;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -280,7 +284,9 @@ module fecrx_bch_row_corrector
       merge_valid <= 1'b0;
     end else if (column_valid && same_word) begin
       merge_flip[column_lane] <= 1'b1;
-    end else if (!merge_valid || merge_move) begin
+    end else if (merge_move) begin
+      merge_valid <= 1'b0;
+    end else if (!merge_valid) begin
       merge_valid <= column_valid;
       merge_column <= column;
       merge_flip <= 32'd1 << column_lane;

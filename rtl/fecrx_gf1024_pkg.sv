@@ -93,4 +93,31 @@ package fecrx_gf1024_pkg;
     return gf1024_multiply(gf1024_square_times(power255, 2), gf1024_square(a));
   endfunction
 
+  // Powers of alpha, and the stage-two weights alpha^base, alpha^(3 base), alpha^(5 base) by word
+  // position: position 0 is a parity word (base 0), position p >= 1 a pair half with base 32 p - 2
+  function automatic logic [1022:0][9:0] gf1024_power_table();
+    logic [1022:0][9:0] powers;
+    logic [9:0] value;
+    value = 10'h001;
+    for (int e = 0; e < GF1024_ORDER; e++) begin
+      powers[e] = value;
+      value = gf1024_multiply_alpha(value);
+    end
+    return powers;
+  endfunction
+
+  localparam logic [1022:0][9:0] ALPHA = gf1024_power_table();
+
+  function automatic logic [31:0][29:0] stage_two_base_table();
+    logic [31:0][29:0] powers;
+    int base;
+    for (int p = 0; p < 32; p++) begin
+      base = p == 0 ? 0 : 32 * p - 2;
+      powers[p] = {ALPHA[(5 * base) % GF1024_ORDER], ALPHA[(3 * base) % GF1024_ORDER], ALPHA[base % GF1024_ORDER]};
+    end
+    return powers;
+  endfunction
+
+  localparam logic [31:0][29:0] STAGE_TWO_BASE_POWERS = stage_two_base_table();
+
 endpackage

@@ -478,7 +478,7 @@ module tb_efec1;
         end
         // The report waits for the last old word, so only the buffer-like stall patterns are held
         // to the deadline
-        if (cycle - frames[f].row_end_cycle[3] >= STAGE_TWO_SOLVE_START && stall_mode < 2) begin
+        if (cycle - frames[f].row_end_cycle[3] >= ROW_WORDS && stall_mode < 2) begin
           fail($sformatf("frame %0d counts %0d cycles after fb_last", f, cycle - frames[f].row_end_cycle[3]));
         end
       end
