@@ -1,0 +1,15 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (ss, 1.60 V, 100 C) with 360 ps
+of setup uncertainty; hold at the fast corner. A dash is a figure the run did not reach.
+
+=====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
+Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  Overflow   DRC       Cell area   Record
+=====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
+1      65134c8   bench                         --        --         --         --         --        --          r01_bench_first.rst
+2      c23f2d4   bench, coverage, mutants      --        --         --         --         --        --          r02_mutants.rst
+3      65134c8   synthesis (four mappings)     --        --         --         --         --        1.07 mm2    r03_synthesis_trials.rst
+4      202cec3   global placement (CI)         --        --         --         --         --        1.10 mm2    r04_ci_first.rst
+5      d456357   global placement (CI)         --        --         --         --         --        1.11 mm2    r05_ci_pass.rst
+=====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
