@@ -41,7 +41,7 @@ clean clone of commit d456357 run through `bash .ci/run` (run record 4 and its s
 | Keep-out | about 8%, north-east, nothing below met5 | 795 x 700 um, 7.95%, empty | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.07%, farthest point 95.3 um | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | PLACED_WNS | open |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -1.17 ns after placement repair on the netlist of 202cec3, on the row corrector ready chain fixed in d456357; d456357 not yet measured | open |
 | Hold at ff | no violation | not yet measured after the clock tree | open |
 | Signals on met1 to met4 | | set in the flow; not yet routed | open |
 | Static IR drop | at most 3% per rail | not yet measured | open |
