@@ -46,32 +46,31 @@ module fecrx_bch_row_corrector
 
   localparam int LANES = 32;
   localparam logic [127:0] LANE_MAJOR_SLOTS = {32{4'b0111}};
-  localparam logic [127:0] SLOT_MAJOR_SLOTS = {32'd0, {96{1'b1}}};
 
-  // Lowest set bit of a 128-bit vector as {found, index}, by a tree of pairs
-  function automatic logic [7:0] lowest_set(input logic [127:0] bits);
-    logic [127:0] found;
-    logic [6:0]   index [128];
+  // Lowest set bit of a 32-bit group as {found, index}, by a tree of pairs
+  function automatic logic [5:0] lowest_set(input logic [31:0] bits);
+    logic [31:0] found;
+    logic [4:0]  index [32];
     found = bits;
-    for (int n = 0; n < 128; n++) begin
+    for (int n = 0; n < 32; n++) begin
       index[n] = '0;
     end
-    for (int level = 0; level < 7; level++) begin
-      for (int n = 0; n < (64 >> level); n++) begin
-        index[n] = found[2 * n] ? index[2 * n] : (index[2 * n + 1] | 7'(1 << level));
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 0; n < (16 >> level); n++) begin
+        index[n] = found[2 * n] ? index[2 * n] : (index[2 * n + 1] | 5'(1 << level));
         found[n] = found[2 * n] | found[2 * n + 1];
       end
     end
     return {found[0], index[0]};
   endfunction
 
-  // Bit n set when any bit below n is set: a parallel prefix, seven OR levels deep. The lowest set
+  // Bit n set when any bit below n is set: a parallel prefix, five OR levels deep. The lowest set
   // bit is the one set bit without a set bit below it, so it is cleared without decoding its index.
-  function automatic logic [127:0] any_below(input logic [126:0] bits);
-    logic [127:0] prefix;
+  function automatic logic [31:0] any_below(input logic [30:0] bits);
+    logic [31:0] prefix;
     prefix = {bits, 1'b0};
-    for (int level = 0; level < 7; level++) begin
-      for (int n = 127; n >= (1 << level); n--) begin
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 31; n >= (1 << level); n--) begin
         prefix[n] = prefix[n] | prefix[n - (1 << level)];
       end
     end
@@ -128,28 +127,71 @@ module fecrx_bch_row_corrector
   endfunction
 
   // Stage-two fix stream
+  // The pending roots fall into four groups of 32. Each group picks its lowest root into a slot of
+  // its own whenever that slot is empty, and the lowest full slot is taken each cycle. A pick over
+  // 128 bits in one cycle was too deep for the clock; a group refills every second cycle, and any
+  // two groups with roots keep the stream at one root a cycle.
   logic [127:0] fix_pending;
-  logic [7:0]   fix_pick;
+  logic [3:0]   fix_slot_valid;
+  logic [4:0]   fix_slot_index [4];
+  logic [3:0]   fix_take;
   logic         fix_index_valid;
   logic [6:0]   fix_index;
 
-  logic [127:0] fix_below;
+  assign fix_take[0] = fix_slot_valid[0];
+  assign fix_take[1] = fix_slot_valid[1] && !fix_slot_valid[0];
+  assign fix_take[2] = fix_slot_valid[2] && (fix_slot_valid[1:0] == 2'b00);
+  assign fix_take[3] = fix_slot_valid[3] && (fix_slot_valid[2:0] == 3'b000);
 
-  assign fix_pick = lowest_set(fix_pending);
-  assign fix_below = any_below(fix_pending[126:0]);
+  for (genvar group = 0; group < 4; group++) begin : fix_groups
+    logic [31:0] bits;
+    logic [5:0]  pick;
+    logic [31:0] below;
+
+    assign bits = fix_pending[32 * group +: 32];
+    assign pick = lowest_set(bits);
+    assign below = any_below(bits[30:0]);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        fix_pending[32 * group +: 32] <= '0;
+        fix_slot_valid[group] <= 1'b0;
+        fix_slot_index[group] <= '0;
+      end else if (clear) begin
+        fix_pending[32 * group +: 32] <= '0;
+        fix_slot_valid[group] <= 1'b0;
+      end else begin
+        if (!fix_slot_valid[group]) begin
+          fix_pending[32 * group +: 32] <= ((bits & below) | (released[32 * group +: 32] & {32{release_enable}})) & LANE_MAJOR_SLOTS[32 * group +: 32];
+          fix_slot_valid[group] <= pick[5];
+          fix_slot_index[group] <= pick[4:0];
+        end else begin
+          fix_pending[32 * group +: 32] <= (bits | (released[32 * group +: 32] & {32{release_enable}})) & LANE_MAJOR_SLOTS[32 * group +: 32];
+          if (fix_take[group]) begin
+            fix_slot_valid[group] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      fix_pending <= '0;
       fix_index_valid <= 1'b0;
       fix_index <= '0;
     end else if (clear) begin
-      fix_pending <= '0;
       fix_index_valid <= 1'b0;
     end else begin
-      fix_pending <= ((fix_pending & fix_below) | (released & {128{release_enable}})) & LANE_MAJOR_SLOTS;
-      fix_index_valid <= fix_pick[7];
-      fix_index <= fix_pick[6:0];
+      fix_index_valid <= fix_slot_valid != 4'd0;
+      if (fix_take[0]) begin
+        fix_index <= {2'd0, fix_slot_index[0]};
+      end else if (fix_take[1]) begin
+        fix_index <= {2'd1, fix_slot_index[1]};
+      end else if (fix_take[2]) begin
+        fix_index <= {2'd2, fix_slot_index[2]};
+      end else begin
+        fix_index <= {2'd3, fix_slot_index[3]};
+      end
     end
   end
 
@@ -182,7 +224,6 @@ module fecrx_bch_row_corrector
 
   // Write-back: pick, column, merge, request
   logic [127:0] write_pending;
-  logic [7:0]   write_pick;
   logic         pick_valid;
   logic [6:0]   pick_index;
   logic         fetch_valid;
@@ -206,10 +247,6 @@ module fecrx_bch_row_corrector
   logic         pick_move;
   logic         pick_take;
 
-  logic [127:0] write_below;
-
-  assign write_pick = lowest_set(write_pending);
-  assign write_below = any_below(write_pending[126:0]);
   assign accept = wb_valid && wb_ready;
   assign same_word = merge_valid && (merge_column == column);
 
@@ -226,22 +263,67 @@ module fecrx_bch_row_corrector
   assign pick_move = pick_valid && !fetch_valid;
   assign pick_take = !pick_valid || pick_move;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      write_pending <= '0;
-      pick_valid <= 1'b0;
-      pick_index <= '0;
-    end else if (clear) begin
-      write_pending <= '0;
-      pick_valid <= 1'b0;
-    end else begin
-      write_pending <= ((write_pending & (write_below | {128{!pick_take}})) | (released_by_slot & {128{release_enable}})) & SLOT_MAJOR_SLOTS;
-      if (pick_take) begin
-        pick_valid <= write_pick[7];
-        pick_index <= write_pick[6:0];
+  // The pending roots of the three used slots are picked a slot group at a time, as in the fix
+  // stream, and the pick stage takes the lowest full group slot when it can move.
+  logic [2:0] write_slot_valid;
+  logic [4:0] write_slot_index [3];
+  logic [2:0] write_take;
+
+  assign write_take[0] = pick_take && write_slot_valid[0];
+  assign write_take[1] = pick_take && write_slot_valid[1] && !write_slot_valid[0];
+  assign write_take[2] = pick_take && write_slot_valid[2] && (write_slot_valid[1:0] == 2'b00);
+  assign write_pending[127:96] = '0;
+
+  for (genvar group = 0; group < 3; group++) begin : write_groups
+    logic [31:0] bits;
+    logic [5:0]  pick;
+    logic [31:0] below;
+
+    assign bits = write_pending[32 * group +: 32];
+    assign pick = lowest_set(bits);
+    assign below = any_below(bits[30:0]);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        write_pending[32 * group +: 32] <= '0;
+        write_slot_valid[group] <= 1'b0;
+        write_slot_index[group] <= '0;
+      end else if (clear) begin
+        write_pending[32 * group +: 32] <= '0;
+        write_slot_valid[group] <= 1'b0;
+      end else begin
+        if (!write_slot_valid[group]) begin
+          write_pending[32 * group +: 32] <= (bits & below) | (released_by_slot[32 * group +: 32] & {32{release_enable}});
+          write_slot_valid[group] <= pick[5];
+          write_slot_index[group] <= pick[4:0];
+        end else begin
+          write_pending[32 * group +: 32] <= bits | (released_by_slot[32 * group +: 32] & {32{release_enable}});
+          if (write_take[group]) begin
+            write_slot_valid[group] <= 1'b0;
+          end
+        end
       end
     end
   end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+      pick_index <= '0;
+    end else if (clear) begin
+      pick_valid <= 1'b0;
+    end else if (pick_take) begin
+      pick_valid <= write_slot_valid != 3'd0;
+      if (write_slot_valid[0]) begin
+        pick_index <= {2'd0, write_slot_index[0]};
+      end else if (write_slot_valid[1]) begin
+        pick_index <= {2'd1, write_slot_index[1]};
+      end else begin
+        pick_index <= {2'd2, write_slot_index[2]};
+      end
+    end
+  end
+
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
