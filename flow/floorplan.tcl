@@ -93,13 +93,13 @@ set core_lly [expr {[$core yMin] / double($microns)}]
 set core_urx [expr {[$core xMax] / double($microns)}]
 set core_ury [expr {[$core yMax] / double($microns)}]
 set site_width 0.46
-set row_height 2.72
 
 # Strips beside the stack
 # The syndrome units read every line word and hold most of the flops, so the west strip next to
-# the line pins gets two thirds of the width left beside the stack, and the readout's east strip
-# one third. The keep-out spans the north band's height at the east edge.
-set west_strip_width [expr {round(2.0 / 3.0 * ($core_urx - $core_llx - $stack_width)) + $core_llx}]
+# the line pins gets five sixths of the width left beside the stack. The east strip holds only the
+# client stream's output registers and port buffers: at a third of the width it was 5% full after
+# placement. The keep-out spans the north band's height at the east edge.
+set west_strip_width [expr {round(5.0 / 6.0 * ($core_urx - $core_llx - $stack_width)) + $core_llx}]
 set keepout_width [expr {5.0 * round($keepout_share * $die_width * $die_height / ($die_height - $core_lly - $stack_height) / 5.0)}]
 
 # Frame buffer stack
@@ -115,11 +115,35 @@ foreach column {0 1 2} {
     lappend column_x $x
     set x [snap_up [expr {$x + $macro_width + $channel_inner}] $core_llx $site_width]
 }
+
+# Macro heights
+# The global router's tiles are 6.9 um high from the die's origin. An SRAM whose top edge lies
+# 0.8 um above a tile edge routed, while 2.5 and 3.6 um overflowed at the macros' edges, so every
+# macro is raised by the least amount that puts its top edge there.
+set tile_height 6.9
+set top_offset 0.8
+proc aligned_bottom {bottom height} {
+    global tile_height top_offset
+    set top [expr {$bottom + $height}]
+    set tile [expr {ceil(($top - $top_offset) / $tile_height - 1e-9)}]
+    return [expr {round(($tile * $tile_height + $top_offset - $height) * 200.0) / 200.0}]
+}
+
 set row_y {}
-set y [snap_up [expr {$stack_lly + $channel_outer}] $core_lly $row_height]
+set y [aligned_bottom [expr {$stack_lly + $channel_outer}] $macro_height]
 foreach row {0 1 2} {
     lappend row_y $y
-    set y [snap_up [expr {$y + $macro_height + $channel_inner}] $core_lly $row_height]
+    set y [aligned_bottom [expr {$y + $macro_height + $channel_inner}] $macro_height]
+}
+
+# place_macro moves a macro by a fraction of a track to align its pins, so the height is set
+# again afterwards.
+proc place_aligned {inst orientation x y} {
+    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [[$inst getBBox] xMin] [expr {round($y * $microns)}]
+    $inst setPlacementStatus FIRM
 }
 
 foreach inst $buffer_macros {
@@ -129,9 +153,7 @@ foreach inst $buffer_macros {
     set row [expr {$ring_index / 3}]
     set column [expr {$ring_index % 3}]
     set orientation [expr {$row % 2 ? "MX" : "R0"}]
-    place_macro -macro_name [$inst getName] -orientation $orientation \
-        -location [list [lindex $column_x $column] [lindex $row_y $row]]
-    $inst setPlacementStatus FIRM
+    place_aligned $inst $orientation [lindex $column_x $column] [lindex $row_y $row]
 }
 
 # place_macro moves each macro by a fraction of a track to align its pins, so the stack's outline
@@ -155,20 +177,21 @@ set keepout [list $keepout_llx $keepout_lly $die_width $die_height]
 # stack's row 2 read pins across one inner channel.
 # place_macro moves a macro up to one met4 pitch to align its pins, hence the extra micron.
 set list_x [snap_down [expr {$keepout_llx - $channel_outer - $list_width - 1.0}] $core_llx $site_width]
-set list_y [snap_up [expr {[lindex $row_y 2] + $macro_height + $channel_inner}] $core_lly $row_height]
+set list_y [aligned_bottom [expr {[lindex $row_y 2] + $macro_height + $channel_inner}] $list_height]
 if {$list_y + $list_height + $channel_outer > $core_ury} {
     error "list RAM leaves less than $channel_outer um to the core's north edge"
 }
 if {$list_x + $list_width / 2 < $die_width / 2} {
     error "list RAM is west of the die's centre"
 }
-place_macro -macro_name [$list_macro getName] -orientation R0 -location [list $list_x $list_y]
-$list_macro setPlacementStatus FIRM
+place_aligned $list_macro R0 $list_x $list_y
 
 # Rows
-# Rows are cut around the macros by the tap step; here they end at the keep-out.
+# Rows are cut around the macros by the tap step; here they end at the keep-out. A row whose top
+# edge lies less than a micron below the keep-out is cut too, since its rail would reach into the
+# keep-out's obstructions, and pdngen drops that part of the rail.
 set keepout_llx_dbu [expr {round($keepout_llx * $microns)}]
-set keepout_lly_dbu [expr {round($keepout_lly * $microns)}]
+set keepout_lly_dbu [expr {round(($keepout_lly - 1.0) * $microns)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $keepout_lly_dbu || [$box xMax] <= $keepout_llx_dbu} {
@@ -229,7 +252,10 @@ odb::dbStringProperty_create $block fecrx_keepout $keepout
 odb::dbStringProperty_create $block fecrx_channels [list $channel_inner $channel_outer]
 
 # Taps
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 0 -halo_width_y 0
+# Rows stop a micron short of every macro. The macros sit off the site grid (place_macro's pin
+# alignment in x, the tile alignment in y), and with rows up to their edges the detailed placer's
+# padding check failed on the middle row of the stack.
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 1 -halo_width_y 1
 
 # Pins
 # Line stream and core clock west, client stream east below the keep-out, AXI north west of the

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/spares.tcl
 source flow/reports.tcl
+source flow/fanout.tcl
 load_stage global
 read_constraints
 free_test_inputs
@@ -20,6 +21,7 @@ dict for {prefix members} [spare_groups] {
 }
 
 # Electrical repair
+buffer_high_fanout_nets
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 10 -cap_margin 10

@@ -110,11 +110,15 @@ proc read_constraints {{sdc constraints/fecrx.sdc}} {
 }
 
 # Test inputs free for repair
-# The SDC holds scan_en and scan_mode by case analysis. Every netlist edit then propagates those
-# constants over some 25,000 pins again, and repair_design slowed to a few nets a second. Left
-# free, repair runs at full speed and sees the shift paths too, whose hold it then fixes.
+# The SDC holds scan_en and scan_mode by case analysis. Left free, repair sees the shift paths
+# too (scan output to the next flop's scan input), whose hold it then fixes. Paths that start at
+# the two ports themselves get no repair here: in the functional modes they are constant, and in
+# shift they have 20 ns of a 40 ns cycle, which the shift mode's timing checks. Timed against the
+# functional budget of 6 ns instead, the scan_en tree to 25,000 scan-enable pins made most of the
+# 14,000 failing endpoints after placement.
 proc free_test_inputs {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # Cells the flow never adds
