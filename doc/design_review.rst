@@ -6,41 +6,42 @@ it. The first review found thirteen faults (R1 to R13), the second six cases (C1
 fault below is fixed in the plan. The last column names the bench run (``+test=...`` in
 design.json) or flow step that covers it.
 
-========  ========  ==============================================  ==============================================  ==========================================
-Finding   Severity  Failing case                                    Fix                                             Covered by
-========  ========  ==============================================  ==============================================  ==========================================
-R1        serious   EFEC, GFEC, EFEC: stage-one terms of an         Read-and-clear after every frame in either      mode_changes, broken_frames
-                    unsolved frame stay in the update array and     mode; clear all at the first EFEC frame of a
-                    flip good bits of the next EFEC frame           stretch and when a frame is cut after row 0
-R2        serious   SRAM edges and the list RAM had no room for     A channel on every macro edge (60 um inner,     floorplan script, global route, CI
-                    their pins                                      40 um outer), list RAM band 480 um              floorplan check (channel widths)
-R3        moderate  GFEC list heads fall behind in a 16 x 8 burst   Two list words ahead per codeword, both ports   gfec_burst
-                    and at a row change                             in a burst, next row fetched before readout
-R4        moderate  Stage one writes back bits of a four-error      Roots held until the row is searched; only      efec_lanes
-                    lane before it proves uncorrectable             lanes with root count = degree released
-R5        moderate  Stage-two parity arrives before its codeword    Syndromes weighted by degree                    model tests, efec_clean
-                    and is weighted wrongly under Horner's rule
-R6        moderate  Stage-one parity numbered against its degree    Word 1019 - k carries x^k                       model tests, efec_clean
-R7        moderate  B0 hook nets removed by A0 synthesis            Keep attributes; checked in the netlist         CI floorplan check
-R8        moderate  A mode change finds an old-mode frame half      Each frame carries its mode to the egress;      mode_changes
-                    delivered                                       overlapping frames dropped and counted
-R9        moderate  Broken frames flagged wrongly and their half    A frame with a bad start or a valid drop is     broken_frames
-                    codewords solved                                lost, not delivered, its state discarded
-R10       moderate  No storage for valid and start over the delay   Client valid and start from frame records       broken_frames, mode_changes
-R11       moderate  Utilization counted the channels as placeable   Channels count as halo; per-region figures      placement report, congestion map
-R12       moderate  Write-back wrote port 0 in the wrong cycle      Read port 1 at t, write port 0 at t + 2         frame-buffer assertion in efec_lanes
-R13       moderate  The spare grid needs more than 2% of instances  About 110 groups; the share is stated           CI floorplan check (spare grid)
-C1        moderate  Two write-backs of one word overlap and the     A write-back waits while the same word is in    efec_lanes (bits 5 and 4 of word 100)
-                    second undoes the first                         flight
-C2        moderate  A GFEC frame broken after its output started    client_valid falls at a stated offset and the   broken_frames
-                    cannot be withheld                              frame counts lost; interface updated
-C3        moderate  Port conflicts delay row 3's release past the   Stage-two update fed from the held roots, one   efec_lanes (words a, a+3, a+6 of row 3)
-                    stage-two deadline                              a cycle, independent of the write-back
-C4        moderate  A reset of one domain alone changes crossing    Crossing flops reset synchronously; no event    resets
-                    signals between clock edges                     taken while the core is in reset
-C5        moderate  Paths from the mode bit are untimed when both   Mode left free in both functional modes         sign-off timing, both functional modes
-                    functional modes hold it constant
-C6        moderate  Clearing stage two for a lost frame erases the  Clear only when the cut frame may have         broken_frames
-                    good frame before it                            released bits, which is after the previous
-                                                                    frame's solve
-========  ========  ==============================================  ==============================================  ==========================================
+=======  ========  ==============================================  ================================================  =======================================
+Finding  Severity  Failing case                                    Fix                                               Covered by
+=======  ========  ==============================================  ================================================  =======================================
+R1       serious   EFEC, GFEC, EFEC: stage-one terms of an         Read-and-clear after every frame in either        mode_changes, broken_frames
+                   unsolved frame stay in the update array and     mode; clear all at the first EFEC frame of a
+                   flip good bits of the next EFEC frame           stretch and when a frame is cut after row 0
+R2       serious   SRAM edges and the list RAM had no room for     A channel on every macro edge (60 um inner,       CI floorplan check (channel widths);
+                   their pins                                      40 um outer), list RAM band 480 um                global route not yet run
+R3       moderate  GFEC list heads fall behind in a 16 x 8 burst   Two list words ahead per codeword, both ports     gfec_burst
+                   and at a row change                             in a burst, next row fetched before readout
+R4       moderate  Stage one writes back bits of a four-error      Roots held until the row is searched; only        efec_lanes
+                   lane before it proves uncorrectable             lanes with root count = degree released
+R5       moderate  Stage-two parity arrives before its codeword    Syndromes weighted by degree                      model tests, efec_clean
+                   and is weighted wrongly under Horner's rule
+R6       moderate  Stage-one parity numbered against its degree    Word 1019 - k carries x^k                         model tests, efec_clean
+R7       moderate  B0 hook nets removed by A0 synthesis            Keep attributes; checked in the netlist           CI floorplan check
+R8       moderate  A mode change finds an old-mode frame half      Each frame carries its mode to the egress;        mode_changes
+                   delivered                                       overlapping frames dropped and counted
+R9       moderate  Broken frames flagged wrongly and their half    A frame with a bad start or a valid drop is       broken_frames
+                   codewords solved                                lost, not delivered, its state discarded
+R10      moderate  No storage for valid and start over the delay   Client valid and start from frame records         broken_frames, mode_changes
+R11      moderate  Utilization counted the channels as placeable   Channels count as halo; per-region figures        per-region utilization (run 6);
+                                                                                                                     congestion map not yet made
+R12      moderate  Write-back wrote port 0 in the wrong cycle      Read port 1 at t, write port 0 at t + 2           frame-buffer assertion in efec_lanes
+R13      moderate  The spare grid needs more than 2% of instances  About 110 groups; the share is stated             CI floorplan check (spare grid)
+C1       moderate  Two write-backs of one word overlap and the     A write-back waits while the same word is in      efec_lanes (bits 5 and 4 of word 100)
+                   second undoes the first                         flight
+C2       moderate  A GFEC frame broken after its output started    client_valid falls at a stated offset and the     broken_frames
+                   cannot be withheld                              frame counts lost; interface updated
+C3       moderate  Port conflicts delay row 3's release past the   Stage-two update fed from the held roots, one     efec_lanes (words a, a+3, a+6 of row 3)
+                   stage-two deadline                              a cycle, independent of the write-back
+C4       moderate  A reset of one domain alone changes crossing    Crossing flops reset synchronously; no event      resets
+                   signals between clock edges                     taken while the core is in reset
+C5       moderate  Paths from the mode bit are untimed when both   Mode left free in both functional modes           sign-off timing, both functional modes
+                   functional modes hold it constant
+C6       moderate  Clearing stage two for a lost frame erases the  Clear only when the cut frame may have            broken_frames
+                   good frame before it                            released bits, which is after the previous
+                                                                   frame's solve
+=======  ========  ==============================================  ================================================  =======================================

@@ -41,15 +41,15 @@ Both stages are triple-error-correcting narrow-sense BCH codes over GF(2^10) wit
 alpha = x. The generator is lcm(m1, m3, m5), of degree 30. The transmitter encodes stage two
 first and stage one last, so the receiver decodes stage one first.
 
-===========  =====================================================================================
+===========  ==============================================================================
 Row words    EFEC content
-===========  =====================================================================================
+===========  ==============================================================================
 0 to 955     Overhead and payload
 956 to 987   Stage-two parity of codeword 32 r + (c - 956) in bits 29:0, bit k at degree k.
              Bits 31:30 are zero.
 988, 989     Reserved, zero
 990 to 1019  Stage-one parity. Bit b of word 1019 - k is the coefficient of x^k of lane b.
-===========  =====================================================================================
+===========  ==============================================================================
 
 Stage one is row-local. Bit lane b of a row is one BCH(1020, 990) codeword, shortened from 1023,
 with word c at degree 1019 - c. A row has 32 such codewords and a frame 128.
@@ -92,30 +92,30 @@ Units
 Every unit is one module in one file, named ``fecrx_<unit>``. LOCATORS (6 to 8) sets the number
 of RS locator units.
 
-======================  ===========================================================================
-Unit                    Job
-======================  ===========================================================================
-ingress                 Line capture, frame position, start and valid checks, mode taken at
-                        frame start, lost and dropped frames
-frame_buffer            Nine fecrx_sram_512x32 as a ring of 4,608 words, line write, delayed
-                        read, stage-one write-back
-rs_syndrome             S0 to S15 of the 16 codewords of a row, plus a hand-off bank
-rs_solver               Shared inversionless Berlekamp-Massey solver and Omega evaluator
-rs_locator              Chien search and Forney value for one codeword at a time (LOCATORS copies)
-rs_corrector            Readout XOR from the correction lists, correction enable and counts
-bch_row_syndrome        Stage-one S1, S3, S5 of 32 lanes, plus a hand-off bank
-bch_solver              Shared closed-form t = 3 solver for both stages, one codeword a cycle
-bch_row_search          Stage-one search, four positions a cycle for all 32 lanes, roots held
-                        until the row is searched
-bch_row_corrector       Release of correctable lanes: write-back, stage-two update, counts
-bch_frame_syndrome      Raw stage-two syndromes of 128 codewords, weighted by degree
-bch_frame_update        Stage-two syndromes of the stage-one corrections, the raw hand-off,
-                        read-and-clear by the solver, locator writes
-bch_frame_search        Stage-two evaluation of 32 bits a cycle at readout, root counts
-list_ram                fecrx_sram_256x32 and its sharing between the two modes
-egress                  Read schedule, client stream from frame records, per-frame counts
-regs                    AXI4-Lite slave in the axi_clk domain
-======================  ===========================================================================
+==================  ==========================================================================
+Unit                Job
+==================  ==========================================================================
+ingress             Line capture, frame position, start and valid checks, mode taken at
+                    frame start, lost and dropped frames
+frame_buffer        Nine fecrx_sram_512x32 as a ring of 4,608 words, line write, delayed
+                    read, stage-one write-back
+rs_syndrome         S0 to S15 of the 16 codewords of a row, plus a hand-off bank
+rs_solver           Shared inversionless Berlekamp-Massey solver and Omega evaluator
+rs_locator          Chien search and Forney value for one codeword at a time (LOCATORS copies)
+rs_corrector        Readout XOR from the correction lists, correction enable and counts
+bch_row_syndrome    Stage-one S1, S3, S5 of 32 lanes, plus a hand-off bank
+bch_solver          Shared closed-form t = 3 solver for both stages, one codeword a cycle
+bch_row_search      Stage-one search, four positions a cycle for all 32 lanes, roots held
+                    until the row is searched
+bch_row_corrector   Release of correctable lanes: write-back, stage-two update, counts
+bch_frame_syndrome  Raw stage-two syndromes of 128 codewords, weighted by degree
+bch_frame_update    Stage-two syndromes of the stage-one corrections, the raw hand-off,
+                    read-and-clear by the solver, locator writes
+bch_frame_search    Stage-two evaluation of 32 bits a cycle at readout, root counts
+list_ram            fecrx_sram_256x32 and its sharing between the two modes
+egress              Read schedule, client stream from frame records, per-frame counts
+regs                AXI4-Lite slave in the axi_clk domain
+==================  ==========================================================================
 
 The wrappers are fecrx_sram_512x32, fecrx_sram_256x32, fecrx_clock_gate (sdlclkp),
 fecrx_reset_sync and fecrx_spare_group.
@@ -160,15 +160,15 @@ first row leaves the previous frame's state alone, because that frame may still 
 Memories
 --------
 
-================  ===================================  ===========================================
-Memory            Macro                                Use
-================  ===================================  ===========================================
-frame buffer      9 x sky130_sram_2kbyte_1rw1r_32x512_8  Ring of 4,608 words, macro = address mod 9.
-                                                       Port 0 writes the line, port 1 reads the
-                                                       client.
-list RAM          1 x sky130_sram_1kbyte_1rw1r_32x256_8  GFEC: three row banks of lists. EFEC: two
-                                                       banks of 128 stage-two locators.
-================  ===================================  ===========================================
+============  =====================================  ===========================================
+Memory        Macro                                  Use
+============  =====================================  ===========================================
+frame buffer  9 x sky130_sram_2kbyte_1rw1r_32x512_8  Ring of 4,608 words, macro = address mod 9.
+                                                     Port 0 writes the line, port 1 reads the
+                                                     client.
+list RAM      1 x sky130_sram_1kbyte_1rw1r_32x256_8  GFEC: three row banks of lists. EFEC: two
+                                                     banks of 128 stage-two locators.
+============  =====================================  ===========================================
 
 The macros give read data after the falling edge and have a typical Liberty view only, so every
 read is captured in a register next to the macro, and timing through them is an estimate. In EFEC
@@ -186,9 +186,9 @@ so the readout reads both ports during a burst and keeps two list words ahead of
 Clocks, resets and modes
 ------------------------
 
-==========  ===========  ==============================================================================
+==========  ===========  ==========================================================================
 Name        Kind         Facts
-==========  ===========  ==============================================================================
+==========  ===========  ==========================================================================
 core_clk    clock port   12.003 ns (83.31 MHz), everything but the AXI slave
 axi_clk     clock port   24.006 ns, synchronous to core_clk at half rate with rising edges aligned,
                          timed together with core_clk, no synchronizers between them
@@ -196,7 +196,7 @@ core_rst_n  reset port   Asynchronous assert, synchronous release through fecrx_
 axi_rst_n   reset port   The same in axi_clk
 gfec, efec  timing mode  Functional. The frame mode is dynamic, so neither mode holds it constant
 shift       timing mode  Scan shift at 25 MHz (40 ns) on both clock ports
-==========  ===========  ==============================================================================
+==========  ===========  ==========================================================================
 
 Every frame carries its own mode from its start through the solvers, the list RAM, the read
 delay and the egress. Software changes the mode during traffic, so paths from the mode registers

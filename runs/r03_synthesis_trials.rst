@@ -5,15 +5,15 @@ Yosys with read_slang on the RTL of commit 65134c8 (LOCATORS = 6), mapped to sky
 ss_100C_1v60. Four mappings were compared. Slack is from OpenSTA on the unplaced netlist with
 ideal clocks and no wires, so it only ranks the trials.
 
-========  =========================  =============  =========  ==============  ============  ==========
-Trial     ABC mapping                Clock gates    Cells      Without buffers  Area (um2)   core_clk
-                                                               and ties                       WNS (ns)
-========  =========================  =============  =========  ==============  ============  ==========
-a         delay script               256 from RTL   151,808    142,685         1,166,276     +4.28
-b         ABC's own, -D 12003        256            121,000    111,762         1,110,747     +0.22
-ac        delay script               256 + 211      138,751    130,616         1,123,925     +4.42
-bc        ABC's own, -D 12003        256 + 211      114,346    105,830         1,073,607     -0.95
-========  =========================  =============  =========  ==============  ============  ==========
+=====  ===================  ============  =======  ===============  ==========  ========
+Trial  ABC mapping          Clock gates   Cells    Without buffers  Area (um2)  core_clk
+                                                   and ties                     WNS (ns)
+=====  ===================  ============  =======  ===============  ==========  ========
+a      delay script         256 from RTL  151,808  142,685          1,166,276   +4.28
+b      ABC's own, -D 12003  256           121,000  111,762          1,110,747   +0.22
+ac     delay script         256 + 211     138,751  130,616          1,123,925   +4.42
+bc     ABC's own, -D 12003  256 + 211     114,346  105,830          1,073,607   -0.95
+=====  ===================  ============  =======  ===============  ==========  ========
 
 The delay script mapped every select into two or three NAND cells and left most units with
 several nanoseconds of slack, so trial bc was taken. It is the first synthesis count that the
