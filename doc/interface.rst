@@ -106,8 +106,8 @@ codeword unchanged. In EFEC, stage two corrects as words leave, so a stage-two c
 proves uncorrectable at the end of the frame may already have had bits flipped. Those bits are
 counted as corrections, and the codeword is counted uncorrectable.
 
-Each delivered frame gives three counts, latched together into the count registers when its last
-word has left.
+Each delivered frame gives three counts, latched together into the count registers, with
+STATUS.FRAME_DONE, within 10 core_clk cycles after its last word has left.
 
 ====================  ==========================================================================
 Count                 Meaning

@@ -12,4 +12,5 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 3      65134c8   synthesis (four mappings)     --        --         --         --         --        1.07 mm2    r03_synthesis_trials.rst
 4      202cec3   global placement (CI)         --        --         --         --         --        1.10 mm2    r04_ci_first.rst
 5      d456357   global placement (CI)         --        --         --         --         --        1.11 mm2    r05_ci_pass.rst
+6      9956bed   placement with repair         -1.466    -14.81     +0.140     --         --        1.50 mm2    r06_placement.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

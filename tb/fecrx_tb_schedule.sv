@@ -9,7 +9,7 @@ package fecrx_tb_schedule;
   localparam int MAX_EVENTS   = 40;
   localparam int LATENCY_GFEC = 2048;
   localparam int LATENCY_EFEC = 4544;
-  localparam int DONE_WINDOW  = 80;
+  localparam int DONE_WINDOW  = 18;
   // a frame that starts this few cycles after a core reset release is ignored
   localparam int CORE_RELEASE_CYCLES = 2;
   localparam int MODE_MARGIN  = 16;
