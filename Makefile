@@ -39,7 +39,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: ci synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
+.PHONY: ci xcheck xcheck-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -141,6 +141,23 @@ check-floorplan-cases:
 	    echo "PASS $$case: '$$expected' failed as expected"; \
 	done
 
+# Four-state check (Icarus): no control output unknown after reset, on the synthesized netlist
+# with the kit's cell models, and seen to fail on a netlist whose output no reset reaches.
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+XCHECK_FLAGS := -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#0.01 -s fecrx_xcheck_tb
+xcheck: $(BUILD)/synth.v
+	iverilog $(XCHECK_FLAGS) -o $(BUILD)/xcheck.vvp $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    tb/models/*.sv $(BUILD)/synth.v tests/xcheck/fecrx_xcheck_tb.v
+	vvp -n $(BUILD)/xcheck.vvp | tee $(BUILD)/xcheck.log
+	grep -q "^XCHECK PASS" $(BUILD)/xcheck.log
+
+xcheck-cases:
+	@mkdir -p $(BUILD)
+	iverilog $(XCHECK_FLAGS) -o $(BUILD)/xcheck_bad.vvp tests/cases/xcheck/bad_fecrx.v tests/xcheck/fecrx_xcheck_tb.v
+	@if vvp -n $(BUILD)/xcheck_bad.vvp > $(BUILD)/xcheck_bad.log 2>&1; then \
+	    echo "FAIL: the four-state check passed a netlist with an unknown output"; exit 1; fi
+	@grep -q "^XCHECK FAIL" $(BUILD)/xcheck_bad.log && echo "PASS: the four-state check failed the bad netlist"
+
 # Continuous integration: model tests, the bench with coverage and mutants, and the flow through
 # global placement with its checks.
 ci:
@@ -148,6 +165,7 @@ ci:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 	signoff run signoff/fecrx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) ci-flow
+	$(MAKE) xcheck-cases xcheck
 
 signoff:
 	rm -rf $(BUILD)
