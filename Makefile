@@ -39,7 +39,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: ci xcheck xcheck-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
+.PHONY: ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -158,6 +158,20 @@ xcheck-cases:
 	    echo "FAIL: the four-state check passed a netlist with an unknown output"; exit 1; fi
 	@grep -q "^XCHECK FAIL" $(BUILD)/xcheck_bad.log && echo "PASS: the four-state check failed the bad netlist"
 
+# Scan shift through every chain of the stitched netlist (Icarus), held to the chain lengths that
+# the flow stitched; the comparison is seen to fail on a broken and a short chain.
+scan-check: $(BUILD)/global.odb
+	iverilog $(subst fecrx_xcheck_tb,fecrx_scan_tb,$(XCHECK_FLAGS)) -o $(BUILD)/scan.vvp $(CELL_MODELS)/primitives.v \
+	    $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/*.sv $(BUILD)/ci_netlist.v tests/scan/fecrx_scan_tb.v
+	vvp -n $(BUILD)/scan.vvp > $(BUILD)/scan_shift.log
+	python3 scripts/check_scan.py $(BUILD)/scan_shift.log $(BUILD)/global.log
+
+scan-check-cases:
+	python3 scripts/check_scan.py tests/cases/scan/shift_good.log tests/cases/scan/stitched.log
+	@if python3 scripts/check_scan.py tests/cases/scan/shift_bad.log tests/cases/scan/stitched.log; then \
+	    echo "FAIL: the scan check passed a broken chain"; exit 1; fi
+	@echo "PASS: the scan check failed the broken and the short chain"
+
 # Continuous integration: model tests, the bench with coverage and mutants, and the flow through
 # global placement with its checks.
 ci:
@@ -166,6 +180,7 @@ ci:
 	signoff run signoff/fecrx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) xcheck-cases xcheck
+	$(MAKE) scan-check-cases scan-check
 
 signoff:
 	rm -rf $(BUILD)

@@ -105,10 +105,32 @@ proc stitch_scan_chains {{chains 16} {band 120.0}} {
         set old [$port getNet]
         $port disconnect
         $port connect $previous
-        if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
-            set tie [[lindex [$old getITerms] 0] getInst]
-            if {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
-                [lindex [$old getITerms] 0] disconnect
+        # The port's old driver, a tie or the port buffer that synthesis put after it, now drives
+        # nothing. Remove it, since a netlist written later would otherwise give the port's name to
+        # two drivers.
+        if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+            set drivers {}
+            set loads 0
+            foreach iterm [$old getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                foreach driver $drivers {
+                    if {[string match {sky130_fd_sc_hd__buf_*} [[$driver getMaster] getName]]} {
+                        odb::dbInst_destroy $driver
+                    } elseif {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                        foreach iterm [$old getITerms] {
+                            $iterm disconnect
+                        }
+                    }
+                }
+                if {![llength [$old getITerms]]} {
+                    odb::dbNet_destroy $old
+                }
             }
         }
         lappend lengths [llength $members]
