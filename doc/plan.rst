@@ -207,6 +207,43 @@ clock, so that a reset of one domain alone never changes a crossing signal betwe
 (second review case 4). Core events reach the AXI side as toggles beside stable snapshots, and
 the AXI side takes no event while the core is in reset.
 
+Floorplan
+---------
+
+The block is one flat level. The floorplan script derives the outline from the synthesized cell
+area, so that standard cells fill 45% of the core less the macros with their channels and the
+keep-out, at an aspect ratio of 3:2. For commit 20b0748 that is 3,240 x 2,160 um.
+
+- The nine frame-buffer SRAMs form a 3 x 3 stack at the south-east, with 60 um channels between
+  macros and 40 um on the outside, because every SRAM edge carries pins (review finding R2). The
+  rows of the stack alternate orientation (R0, MX, R0), so that the write pins of one row and the
+  read pins of the next share a channel. Each macro's top edge sits 0.8 um above a multiple of
+  6.9 um, which routed on this kit. Soft placement blockages keep the channels for the read
+  capture and write-back cells of their macros.
+- The list RAM sits in the north band beside the keep-out, between the solvers and the readout.
+- The keep-out, about 8% of the outline at the north-east corner (795 x 691 um for 20b0748),
+  has no rows, cells, pins or wires below met5.
+- The syndrome units fill the west strip next to the line pins, since all three read every line
+  word. The solvers, locators, stage-one search and stage-two arrays fill the north band. The
+  egress is small and sits in the east strip beside the client pins.
+- Pins: line and clock ports west, client east below the keep-out, AXI north west of the
+  keep-out, scan south.
+- Signals use met1 to met4. The grid is met1 rails, met4 straps between the macros and met5
+  straps across the block, with macro grids to the SRAMs' met4 supply pins.
+
+After placement (run 7) the west strip is 47.4% full, the north band 53.8%, the east strip 2.2%
+and the channels 21.7% (review finding R11).
+
+Clock trees
+-----------
+
+core_clk drives the flops, 468 clock gates and the twenty SRAM clock pins. The flow takes the
+SRAM clock pins off the net before the tree is built and joins each to the leaf that clocks the
+registers capturing that port's read data, so each macro is clocked at its own capture flops'
+insertion delay. No skew budget is set aside beyond the 360 ps of setup uncertainty. axi_clk has
+its own tree for the AXI slave and its spare groups. Both trees start from a clock buffer at the
+port. The trees have not yet been built on the full design.
+
 Size
 ----
 
@@ -254,8 +291,10 @@ Known limits
 Test, spares and the B0 stepping
 --------------------------------
 
-Scan uses sixteen chains, stitched by placement, with the axi_clk flops in a chain of their own.
-Scan flops, clock gates and reset synchronizers are bypassed or held by scan_mode and scan_en.
+Scan uses sixteen chains, stitched by placement, with the axi_clk flops in a chain of their own:
+fifteen chains of 1,680 flops and one of 161 for commit 20b0748. Scan flops, clock gates and
+reset synchronizers are bypassed or held by scan_mode and scan_en, and no chain ends on a
+synchronizer's first stage.
 
 Spare groups of two scan flops on the clock tree and in the chains, NAND2, NOR2, two inverters,
 XOR2, MUX2 and tie-high and tie-low cells sit on a grid, so that every placeable point is within

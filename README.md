@@ -10,10 +10,10 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after global placement: the 3 x 3 frame-buffer stack, the list RAM in the north band, the keep-out at the north-east corner](doc/layout.png)
+![fecrx after placement: the 3 x 3 frame-buffer stack, the list RAM in the north band, the keep-out at the north-east corner](doc/layout.png)
 
-*Global placement of commit d456357 (CI run): syndrome units in the west strip, solvers, locators
-and stage-two arrays in the north band, the keep-out in dark red.*
+*Placement of commit 6ae8203 (run 7): syndrome units in the west strip, solvers, locators and
+stage-two arrays in the north band, the keep-out in dark red.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers and
@@ -21,10 +21,11 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 
 ## Status
 
-The design is not signed off. It has been built and checked through global placement in CI;
-clock tree, routing, GDS and the whole sign-off run are still open. Figures below come from a
-clean clone of commit d456357 run through `bash .ci/run` (run record 4 and its successor in
-[runs/](runs/README.rst)), unless the row says otherwise.
+The design is not signed off. It has been built and checked through placement; the clock tree,
+routing, GDS and the whole sign-off run are still open. Figures below come from a clean clone of
+commit d456357 run through `bash .ci/run` (run 5 in [runs/](runs/README.rst)), from the
+placement of commit 6ae8203 (run 7), and from the scan and four-state checks added in commit
+ea2f618, as each row says. The RTL is not frozen yet.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -34,15 +35,17 @@ clean clone of commit d456357 run through `bash .ci/run` (run record 4 and its s
 | Bench runs | all pass | 10 of 10 | met |
 | Line and branch coverage | at least 90% | 98.3% lines, 96.5% branches | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | met |
-| Planned size | about 37,000 cells | 99,853 cells, 91,932 without buffers and ties | corrected in the plan (Size) |
-| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 91,932 | met at synthesis |
-| Outline | 3:2 | 3,240 x 2,160 um | met |
-| Starting utilization | 45% | 44.2% | met |
-| Keep-out | about 8%, north-east, nothing below met5 | 795 x 700 um, 7.95%, empty | met at placement |
+| Planned size | about 37,000 cells | 100,143 cells, 92,192 without buffers and ties (run 7) | corrected in the plan (Size) |
+| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 92,192 (run 7) | met at synthesis |
+| Outline | 3:2 | 3,240 x 2,160 um (run 7) | met |
+| Starting utilization | 45% | 44.4% at the floorplan; after placement west strip 47.4%, north band 53.8% (run 7) | met |
+| Keep-out | about 8%, north-east, nothing below met5 | 795 x 691 um, 7.85%, empty (run 7; checked in run 5) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | met |
-| Spare groups | about 2%, within 100 um | 230 groups, 2.07%, farthest point 95.3 um | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -1.17 ns after placement repair on the netlist of 202cec3, on the row corrector ready chain fixed in d456357; d456357 not yet measured | open |
-| Hold at ff | no violation | not yet measured after the clock tree | open |
+| Spare groups | about 2%, within 100 um | 230 groups, 2.07%, farthest point 95.3 um (run 5) | met at placement |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.372 ns after placement (run 7); target at placement about -0.6 ns | met at placement, open at sign-off |
+| Hold at ff | no violation | +0.152 ns after placement with ideal clocks (run 7) | open after the clock tree |
+| Scan | 16 chains, axi_clk flops alone | 15 chains of 1,680 flops and one of 161, all shift in simulation (commit ea2f618) | met at placement |
+| No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (commit ea2f618) | met |
 | Signals on met1 to met4 | | set in the flow; not yet routed | open |
 | Static IR drop | at most 3% per rail | not yet measured | open |
 | DRC, LVS, antennas | clean | not yet routed | open |
@@ -58,12 +61,12 @@ exceptions, taps) in CI.
 | rtl/ | SystemVerilog, one module a file; fecrx.sv is the top |
 | tb/ | top-level testbench (ten runs) and simulation models of the two SRAMs |
 | model/ | Python reference model of both modes |
-| tests/ | model tests, unit benches, and the floorplan check's test cases |
+| tests/ | model tests, unit benches, the four-state and scan shift benches, and the checks' bad cases |
 | constraints/ | SDC for the functional modes and scan shift |
 | flow/ | Yosys and OpenROAD scripts, one file a stage, driven by the Makefile |
-| scripts/ | floorplan and spare-grid checks |
+| scripts/ | floorplan, spare-grid and scan-length checks, and the ABC cell-cost Liberty writer |
 | signoff/ | sign-off configuration and the specification's limits |
-| doc/ | specification, interface, design review |
+| doc/ | specification (plan), interface, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -77,5 +80,19 @@ command, which is the project's sign-off. Only SIGNOFF PASS from `signoff` count
     make ci
 
 runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench,coverage,mutants`,
-and the flow through global placement with its checks and `signoff run --early` on the placed
-database. `make signoff` rebuilds the design to GDS and runs the whole sign-off.
+the flow through global placement with its constraint, macro and supply checks, the floorplan
+script and its bad cases, `signoff run --early` on the placed database, the four-state check of
+the synthesized netlist and the scan shift through every chain, each with its bad case. It takes
+about 30 minutes. `make place`, `make timing-reports STAGE=place` and `make image STAGE=place` go
+on to the repaired placement. `make signoff` rebuilds the design to GDS and runs the whole
+sign-off; the clock tree, routing and finishing stages exist as scripts but have not yet run on
+the full design.
+
+## Open
+
+- Clock trees, routing, GDS, the hand-off views and the whole sign-off run (`make signoff`).
+- The last setup paths at placement, in the GFEC corrector's queue count update (-0.372 ns).
+- Hold after the clock tree, IR drop, DRC, LVS and antennas, which need the routed database.
+- RTL freeze, and with it the outline in the limits.
+- The B0 stepping: its hook nets are in the A0 netlist; the two ECOs are not started.
+- The known limits listed in the plan (solver D = 0 case, one-bit frame tag).
