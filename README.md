@@ -21,8 +21,9 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 
 ## Status
 
-The design is not signed off. It has been built and checked through placement; the clock tree,
-routing, GDS and the whole sign-off run are still open. Figures below come from a clean clone of
+The design is not signed off. It has been built and checked through placement, and a first clock
+tree was built outside CI (run 8); a usable clock tree, routing, GDS and the whole sign-off run
+are still open. Figures below come from a clean clone of
 commit d456357 run through `bash .ci/run` (run 5 in [runs/](runs/README.rst)), from the
 placement of commit 6ae8203 (run 7), and from the scan and four-state checks added in commit
 ea2f618, as each row says. The RTL is not frozen yet.
@@ -43,7 +44,7 @@ ea2f618, as each row says. The RTL is not frozen yet.
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.07%, farthest point 95.3 um (run 5) | met at placement |
 | Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.372 ns after placement (run 7); target at placement about -0.6 ns | met at placement, open at sign-off |
-| Hold at ff | no violation | +0.152 ns after placement with ideal clocks (run 7) | open after the clock tree |
+| Hold at ff | no violation | +0.068 ns after the first clock tree (run 8) | open: core_clk skew 5.6 ns at the SRAM clock pins |
 | Scan | 16 chains, axi_clk flops alone | 15 chains of 1,680 flops and one of 161, all shift in simulation (commit ea2f618) | met at placement |
 | No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (commit ea2f618) | met |
 | Signals on met1 to met4 | | set in the flow; not yet routed | open |
@@ -83,14 +84,16 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case. It takes
-about 30 minutes. `make place`, `make timing-reports STAGE=place` and `make image STAGE=place` go
+about 22 minutes (commit ea2f618, clean clone, empty HOME). `make place`, `make timing-reports STAGE=place` and `make image STAGE=place` go
 on to the repaired placement. `make signoff` rebuilds the design to GDS and runs the whole
 sign-off; the clock tree, routing and finishing stages exist as scripts but have not yet run on
 the full design.
 
 ## Open
 
-- Clock trees, routing, GDS, the hand-off views and the whole sign-off run (`make signoff`).
+- A clock tree that puts the SRAM clock pins at their capture registers' insertion delay (the
+  first tree, run 8, left 5.6 ns of skew), then routing, GDS, the hand-off views and the whole
+  sign-off run (`make signoff`).
 - The last setup paths at placement, in the GFEC corrector's queue count update (-0.372 ns).
 - Hold after the clock tree, IR drop, DRC, LVS and antennas, which need the routed database.
 - RTL freeze, and with it the outline in the limits.
