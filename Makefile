@@ -41,7 +41,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: clock-report supply-sources ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
+.PHONY: clock-report congestion-probe supply-sources ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -109,6 +109,10 @@ timing-reports: $(BUILD)/$(STAGE).odb
 # Insertion delay and skew of each clock: registers, port registers, SRAM clock pins, spare flops
 clock-report: $(BUILD)/$(STAGE).odb
 	FECRX_CLOCK_REPORT=1 FECRX_STAGE=$(STAGE) $(OPENROAD) -log $(BUILD)/clock_report_$(STAGE).log flow/clock_report.tcl
+
+# Global routing of a stage's database for judging its placement: congestion table, report and map
+congestion-probe: $(BUILD)/$(STAGE).odb
+	FECRX_STAGE=$(STAGE) FECRX_OUT=$(BUILD)/probe_$(STAGE) $(OPENROAD) -log $(BUILD)/probe_$(STAGE).log flow/congestion_probe.tcl
 
 # Feed points of the supply nets for the IR-drop analysis, from the power grid
 supply-sources: $(BUILD)/pdn.odb

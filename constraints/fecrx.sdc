@@ -40,9 +40,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # Transition limit
 # The SRAMs' Liberty asks for 0.04 ns on their address and mask pins, which no cell meets at the
-# slow corner. The flow reads a copy without that limit, and this limit, half the cells' own,
-# bounds those pins instead.
-set_max_transition 0.75 [current_design]
+# slow corner. This limit, the cells' own default at the slow corner, bounds those pins instead,
+# and the flow's copy of the SRAM view holds them to half of it. Set at half for the whole design
+# (run 12), it took 13,270 repair buffers on 12,010 nets that the cells' own limits allow.
+set_max_transition 1.5 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

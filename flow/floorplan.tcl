@@ -60,25 +60,14 @@ set stack_width [expr {3 * $macro_width + 2 * $channel_inner + 2 * $channel_oute
 set stack_height [expr {3 * $macro_height + 2 * $channel_inner + 2 * $channel_outer}]
 
 # Outline
-# The die is sized from the cell area. At 45% utilization the placeable area, the core less the
-# stack, the list RAM with its channels and the keep-out, is the cell area over 0.45. The keep-out
-# takes 8% of the die, and the list RAM's channel box shares 20 um with the stack's top channel.
-# The die grows in steps of 10 um of height at 3:2 until the placeable area suffices.
-set utilization_target 0.45
+# The outline is fixed at 3,240 x 2,160 um, 3:2, the die area that the specification sets. The
+# utilization that it gives, the cell area over the core less the macros with their channels and
+# the keep-out, is reported at the end of this script.
+set die_width 3240.0
+set die_height 2160.0
 set keepout_share 0.08
 set core_margin_x 5.52
 set core_margin_y 5.44
-set list_blocked [expr {($list_width + 2 * $channel_outer) * ($list_height + $channel_inner)}]
-set die_height [expr {10.0 * ceil(($stack_height + $list_height + $channel_inner + $channel_outer + 2 * $core_margin_y) / 10.0)}]
-while 1 {
-    set die_width [expr {1.5 * $die_height}]
-    set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
-    set placeable [expr {$core_area - $stack_width * $stack_height - $list_blocked - $keepout_share * $die_width * $die_height}]
-    if {$placeable * $utilization_target >= $cell_area} {
-        break
-    }
-    set die_height [expr {$die_height + 10.0}]
-}
 puts [format "Floorplan: cell area %.0f um2, die %.0f x %.0f um" $cell_area $die_width $die_height]
 
 initialize_floorplan -site unithd \
@@ -94,12 +83,14 @@ set core_urx [expr {[$core xMax] / double($microns)}]
 set core_ury [expr {[$core yMax] / double($microns)}]
 set site_width 0.46
 
-# Strips beside the stack
+# West strip
 # The syndrome units read every line word and hold most of the flops, so the west strip next to
-# the line pins gets five sixths of the width left beside the stack. The east strip holds only the
-# client stream's output registers and port buffers: at a third of the width it was 5% full after
-# placement. The keep-out spans the north band's height at the east edge.
-set west_strip_width [expr {round(5.0 / 6.0 * ($core_urx - $core_llx - $stack_width)) + $core_llx}]
+# the line pins gets all the width beside the stack, which stands against the core's east edge.
+# An east strip of a sixth of that width held only the client stream's port buffers, and was 7%
+# full after placement (run 12); those buffers now sit in the stack's east channel, beside the
+# client pins. The keep-out spans the north band's height at the east edge.
+# place_macro may move each column by up to a met4 pitch, hence 3 um of allowance.
+set west_strip_width [snap_down [expr {$core_urx - $stack_width - 3.0}] $core_llx $site_width]
 set keepout_width [expr {5.0 * round($keepout_share * $die_width * $die_height / ($die_height - $core_lly - $stack_height) / 5.0)}]
 
 # Frame buffer stack
@@ -163,6 +154,10 @@ set stack_ury 0
 foreach inst $buffer_macros {
     set stack_urx [expr {max($stack_urx, [[$inst getBBox] xMax] / double($microns) + $channel_outer)}]
     set stack_ury [expr {max($stack_ury, [[$inst getBBox] yMax] / double($microns) + $channel_outer)}]
+}
+
+if {$stack_urx > $core_urx} {
+    error [format "SRAM stack ends at x = %.2f um, beyond the core's east edge at %.2f um" $stack_urx $core_urx]
 }
 
 # Keep-out for the chip's process monitor

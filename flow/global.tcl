@@ -11,12 +11,15 @@ apply_dont_use
 # Wirelength-driven, at a target density a little above the average utilization of the logic
 # regions. At 0.60 the placer packed cells into clumps and left the rest empty: after repair and
 # the tree, 560 of the 40 um bins of run 11 were over 75% full, where global routing overflowed,
-# while 568 were empty. Timing-driven placement ran its first buffering pass for over seven
+# while 568 were empty. At 0.50 (run 12) 190 bins were over 75% full, and global routing still
+# overflowed over the whole west strip and north band, whose wires need every track that the
+# region has. At 0.45, four points above the logic regions' average of 41%, the cells spread over
+# nearly all of the placeable area. Timing-driven placement ran its first buffering pass for over seven
 # minutes at this size without finishing, so timing is left to the repair after placement. With
 # the stock density penalty the placer diverged near an overflow of 0.2, and a slower rise
 # converged.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.50 -max_phi_coef 1.03
+global_placement -density 0.45 -max_phi_coef 1.03
 
 stitch_scan_chains
 place_spare_groups

@@ -22,14 +22,9 @@ save_image -resolution 4 -display_option {Nets/Power false} -display_option {Net
     -display_option {{Heat Maps/Routing Congestion} true} $build/congestion.png
 
 # Repair on global-route parasitics
-# Cells that move in legalization have their nets routed again incrementally.
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
-
+# Slew and capacitance were repaired at placement and after the tree. A repair_design here, on
+# global-route parasitics, had not finished its first pass over 126,299 nets after 74 minutes
+# (run 12), so only timing is repaired here; the routed ECO stage repairs on extracted parasitics.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 72
 repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 30

@@ -30,7 +30,9 @@ foreach sram $srams {
     set source [open $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib]
     set text [read $source]
     close $source
-    regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
+    # The 0.04 ns limit on the address and mask pins, which no cell meets, becomes 0.75 ns, half
+    # the cells' own limit at the slow corner, so that repair holds those pins to it.
+    regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $text {\10.75\2} text
 
     # One copy a corner, each with its own library name, since OpenSTA reads a library name once.
     foreach corner {slow fast} {

@@ -18,6 +18,20 @@ read_slang --top fecrx --ignore-assertions -D SYNTHESIS {*}$files
 setattr -unset init
 hierarchy -check -top fecrx
 
+# Arrays
+# Each element of an unpacked array becomes a register of its own, named array[element], before
+# the coarse passes run. Left to them, memory sharing merged the 32 elements of a stage-one
+# syndrome bank into two 160-bit words, named bank1[0] and bank1[1], which no reading of the RTL
+# pairs with its elements. The RTL is flattened first so that a register keeps the name that a
+# flat reading of the RTL gives it.
+yosys proc -norom
+flatten -noscopeinfo
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # Coarse synthesis
 # The stock full-adder map gives slow ripple chains on sky130hd at this size, so adders use
 # Yosys's own lookahead carry.

@@ -1,0 +1,18 @@
+# Global routing of a saved stage, for judging a placement: the flow's layer adjustments, a few
+# congestion iterations, the congestion table and a heat map. The database is not saved.
+
+source flow/setup.tcl
+set stage $::env(FECRX_STAGE)
+set out $::env(FECRX_OUT)
+load_stage $stage
+
+# The global-route stage's adjustments (flow/grt.tcl)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+pin_access
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $out.rpt
+save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $out.png
