@@ -18,8 +18,64 @@ apply_dont_use
 # minutes at this size without finishing, so timing is left to the repair after placement. With
 # the stock density penalty the placer diverged near an overflow of 0.2, and a slower rise
 # converged.
+# Cells at the SRAM pins
+# Every cell on a net to one SRAM signal pin is held just outside that pin through global
+# placement. Left free, the placer put about a third of the capture registers and write-data
+# muxes in the channel on the far side of their macro (run 14), and two thirds of the overflow in
+# global routing came from those nets crossing the macros.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set edge_gap [expr {round(4.0 * $microns)}]
+set anchored {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+        continue
+    }
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set cells {}
+        set macro_pins 0
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getMaster] isBlock} {
+                incr macro_pins
+            } else {
+                lappend cells [$other getInst]
+            }
+        }
+        if {$macro_pins != 1 || [llength $cells] > 4} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$y - [$box yMin] < $edge_gap} {
+            set y [expr {[$box yMin] - $edge_gap}]
+        } elseif {[$box yMax] - $y < $edge_gap} {
+            set y [expr {[$box yMax] + $edge_gap}]
+        } elseif {$x - [$box xMin] < $edge_gap} {
+            set x [expr {[$box xMin] - $edge_gap}]
+        } else {
+            set x [expr {[$box xMax] + $edge_gap}]
+        }
+        foreach cell $cells {
+            if {[$cell isFixed]} {
+                continue
+            }
+            $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+            $cell setPlacementStatus FIRM
+            lappend anchored $cell
+        }
+    }
+}
+puts "SRAM pin cells: [llength $anchored] held beside their pins"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.45 -max_phi_coef 1.03
+foreach cell $anchored {
+    $cell setPlacementStatus PLACED
+}
 
 stitch_scan_chains
 place_spare_groups

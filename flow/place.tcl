@@ -29,6 +29,7 @@ buffer_high_fanout_nets
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 10 -cap_margin 10
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # Setup repair at placement
 estimate_parasitics -placement
