@@ -40,7 +40,7 @@ foreach sram [$block getInsts] {
         set cells {}
         set macro_pins 0
         foreach other [$net getITerms] {
-            if {[[$other getInst] getMaster] isBlock} {
+            if {[[[$other getInst] getMaster] isBlock]} {
                 incr macro_pins
             } else {
                 lappend cells [$other getInst]
