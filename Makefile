@@ -41,7 +41,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: clock-report congestion-probe supply-sources ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
+.PHONY: b0-sources clock-report congestion-probe supply-sources ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -92,6 +92,20 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.hash
 
 $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.hash
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
+# B0 stepping: the A0 RTL and testbench with the patches of eco/ applied to a copy, and a design
+# file that points at the copy and names the B0 bench runs
+B0 := build/b0
+B0_PATCHES := eco/b0_rtl.patch eco/b0_tb.patch
+
+b0-sources: $(B0)/design.json
+
+$(B0)/design.json: design.json scripts/b0_design.py $(B0_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+	rm -rf $(B0)
+	mkdir -p $(B0)
+	cp -r rtl tb $(B0)/
+	for patch in $(B0_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(B0) < $$patch || exit 1; done
+	python3 scripts/b0_design.py design.json $(B0) $@
 
 # Liberty views, one corner a session
 views: $(BUILD)/views/fecrx_slow.lib $(BUILD)/views/fecrx_fast.lib
