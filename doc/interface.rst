@@ -219,3 +219,32 @@ With scan_mode and scan_en low the scan ports have no effect and scan_out is zer
 sixteen chains between scan_in and scan_out, shifted at 25 MHz with scan_en high. With scan_mode
 high and scan_en low (capture), the block works as in functional use, except that the reset
 synchronizers are bypassed, so each reset port acts on its logic directly, in both directions.
+
+B0 stepping
+-----------
+
+The B0 stepping is a metal-only change of A0 with two differences at the ports and registers,
+and everything above holds for both steppings unless this section says otherwise. VERSION reads
+the same in both.
+
+A GFEC codeword in which the decoder solves exactly eight errors is passed unchanged in B0 and
+counted in UNCORRECTABLE, like a codeword with more errors than the code corrects. None of its
+bits reach CORRECTED_ONES or CORRECTED_ZEROS, and its frame sets STATUS.UNCORRECTABLE. A codeword
+with seven or fewer errors is corrected as in A0. Nearly every miscorrection of a codeword with
+more than eight errors solves exactly eight, so B0 gives up the eighth correction to cut
+miscorrection on bursty spans.
+
+B0 also uses STATUS bit 4, which reads 0 in A0.
+
+=====  ========================  ===========================================================
+Bit    STATUS field              Set when
+=====  ========================  ===========================================================
+4      STAGE_TWO_UNCORRECTABLE   An EFEC frame left at least one stage-two codeword
+                                 uncorrectable
+=====  ========================  ===========================================================
+
+The bit is set within 10 core_clk cycles after the last word of the frame has left, and can be
+set up to two axi_clk cycles before FRAME_DONE of the same frame. It is cleared by writing 1 to
+it, like the other STATUS bits. IRQ_ENABLE has no bit 4 (it reads 0 and ignores writes), so the
+new bit is not gated. In B0, irq is high while STATUS bit 4 is set, or while any of STATUS bits
+3 to 0 and its IRQ_ENABLE bit are both set.
