@@ -52,7 +52,7 @@ still open, and the floorplan has to change first (run 12). The figures below na
 | Signals on met1 to met4 | global route without overflow | 102,291 tracks over, 73% of the derated resources used (run 12) | open: floorplan |
 | Static IR drop | at most 3% per rail | not yet measured | open |
 | DRC, LVS, antennas | clean | not yet routed | open |
-| B0 stepping | two metal-only ECOs | hook nets present in the A0 netlist; ECOs not started | open |
+| B0 stepping | two metal-only ECOs | RTL and bench patches in eco/, 12 of 12 B0 bench runs on the RTL (signoff/fecrx_b0.toml); ECO scripts not started | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
 exceptions, taps) in CI.
@@ -68,7 +68,8 @@ exceptions, taps) in CI.
 | constraints/ | SDC for the functional modes and scan shift |
 | flow/ | Yosys and OpenROAD scripts, one file a stage, driven by the Makefile |
 | scripts/ | floorplan, spare-grid and scan-length checks, and the ABC cell-cost Liberty writer |
-| signoff/ | sign-off configuration and the specification's limits |
+| eco/ | the B0 stepping's changes to the RTL and testbench, as patches to a copy |
+| signoff/ | sign-off configurations of A0 and B0 and the specification's limits |
 | doc/ | specification (plan), interface, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
 
@@ -95,6 +96,10 @@ report a stage's database (`HEATMAP="Placement Density"` adds that heat map to t
 `make signoff` rebuilds the design to GDS, runs the whole sign-off and then the project's own
 checks. Detailed routing and the stages after it have not yet run on the full design.
 
+`make b0-sources` puts the B0 RTL and testbench in build/b0 (the A0 sources with the patches of
+eco/ applied) with their design file, and `signoff run signoff/fecrx_b0.toml --only design,bench`
+runs the B0 bench on them.
+
 ## Open
 
 - A floorplan that routes. Global routing of run 12 overflowed by 102,291 tracks; three quarters
@@ -110,4 +115,5 @@ checks. Detailed routing and the stages after it have not yet run on the full de
   copy still clocks the gate 1.35 ns ahead of its registers (run 12).
 - The floorplan's east strip, which holds only the client port buffers (plan, Floorplan).
 - RTL freeze, and with it the outline as a constant of the floorplan script.
-- The B0 stepping: its hook nets are in the A0 netlist; the two ECOs are not started.
+- The B0 stepping: the RTL and bench patches pass the B0 bench; the two ECO scripts on the A0
+  routed database, their equivalence proofs and B0's whole sign-off run are not started.
