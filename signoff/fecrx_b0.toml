@@ -48,7 +48,7 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
 # The SRAMs' Liberty asks for 0.04 ns on address and mask pins, which no sky130hd cell meets at any
-# corner. The SDC bounds those pins at 0.75 ns instead.
+# corner. The SDC bounds those pins at the cells' own 1.5 ns instead.
 [[timing.macro_pin]]
 name = ["*ram.macro/addr0*", "*ram.macro/addr1*", "*ram.macro/wmask0*"]
 reason = "a 0.04 ns transition limit that no cell of the kit drives"
