@@ -31,7 +31,6 @@ INPUTS_cts := flow/cts.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/scan_
 INPUTS_grt := flow/grt.tcl flow/reports.tcl $(SETUP) $(SDC)
 INPUTS_route := flow/route.tcl $(SETUP) $(SDC)
 INPUTS_final := flow/finish.tcl $(SETUP) $(SDC)
-INPUTS_views := flow/timing_model.tcl $(SETUP) $(SDC)
 INPUTS_eco := flow/eco.tcl flow/reports.tcl $(SETUP) $(SDC)
 
 $(BUILD)/%.hash: FORCE
@@ -41,7 +40,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: b0-sources clock-report congestion-probe supply-sources ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
+.PHONY: b0-sources handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -107,11 +106,31 @@ $(B0)/design.json: design.json scripts/b0_design.py $(B0_PATCHES) $(wildcard rtl
 	for patch in $(B0_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(B0) < $$patch || exit 1; done
 	python3 scripts/b0_design.py design.json $(B0) $@
 
-# Liberty views, one corner a session
-views: $(BUILD)/views/fecrx_slow.lib $(BUILD)/views/fecrx_fast.lib
+# Hand-off views of each revision: GDS, LEF, netlist, Liberty and SPEF at three corners (one
+# session a corner, so that no view takes another corner's delays), and the SDC of each mode
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := gfec efec shift
 
-$(BUILD)/views/fecrx_%.lib: $(BUILD)/final.odb $(BUILD)/views.hash
-	FECRX_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/timing_model.tcl
+define handoff_views
+	rm -rf $(3)
+	mkdir -p $(3)
+	for corner in $(HANDOFF_CORNERS); do \
+	    FECRX_DB=$(1) FECRX_VIEWS=$(3) FECRX_CORNER=$$corner $(OPENROAD) -log $(3)/views_$$corner.log flow/timing_model.tcl || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	    FECRX_DB=$(1) FECRX_VIEWS=$(3) FECRX_MODE=$$mode $(OPENROAD) -log $(3)/sdc_$$mode.log flow/mode_sdc.tcl || exit 1; \
+	done
+	FECRX_DB=$(1) FECRX_VIEWS=$(3) $(OPENROAD) -log $(3)/handoff.log flow/handoff.tcl
+	cp $(2) $(3)/fecrx.gds
+endef
+
+handoff: handoff-a0 handoff-b0
+
+handoff-a0 views: $(BUILD)/final.odb
+	$(call handoff_views,$(BUILD)/final.odb,$(BUILD)/final.gds,build/handoff/a0)
+
+handoff-b0: build/b0/flow/final.odb
+	$(call handoff_views,build/b0/flow/final.odb,build/b0/flow/final.gds,build/handoff/b0)
 
 # Timing of a stage's database in every mode at the slow corner
 STAGE ?= place
