@@ -41,7 +41,8 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: clock-report congestion-probe supply-sources ci xcheck xcheck-cases scan-check scan-check-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
+.PHONY: clock-report congestion-probe supply-sources ci xcheck xcheck-cases scan-check scan-check-cases \
+        base-layer-check base-layer-cases synth scan floorplan pdn global place cts grt route final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -188,6 +189,31 @@ scan-check-cases:
 	    echo "FAIL: the scan check passed a broken chain"; exit 1; fi
 	@echo "PASS: the scan check failed the broken and the short chain"
 
+# Base layers of B0 against A0: flat XOR of every layer through li1 (KLayout's Python module from
+# PYTHON_EXE). The cases are small layouts of the kit's cells, each with its expected exit status.
+PYTHON_EXE ?= python3
+B0_BUILD := build/b0
+base-layer-check:
+	@test -f $(BUILD)/final.gds || (echo "FAIL base layers: no A0 GDS at $(BUILD)/final.gds" && false)
+	@test -f $(B0_BUILD)/final.gds || (echo "FAIL base layers: no B0 GDS at $(B0_BUILD)/final.gds" && false)
+	$(PYTHON_EXE) scripts/compare_base_layers.py $(BUILD)/final.gds $(B0_BUILD)/final.gds --top fecrx
+
+base-layer-cases:
+	$(PYTHON_EXE) tests/base_layers/make_cases.py build/base_layers
+	@failed=0; \
+	while read case expected; do \
+	    case "$$case" in ''|'#'*) continue;; esac; \
+	    $(PYTHON_EXE) scripts/compare_base_layers.py build/base_layers/a0.gds build/base_layers/$$case.gds \
+	        > build/base_layers/$$case.out 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq $$expected ]; then \
+	        echo "PASS $$case: exit $$status as expected, $$(tail -1 build/base_layers/$$case.out)"; \
+	    else \
+	        echo "FAIL $$case: exit $$status, expected $$expected"; cat build/base_layers/$$case.out; failed=1; \
+	    fi; \
+	done < tests/cases/base_layers/expected.txt; \
+	exit $$failed
+
 # Continuous integration: model tests, the bench with coverage and mutants, and the flow through
 # global placement with its checks.
 ci:
@@ -197,6 +223,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) xcheck-cases xcheck
 	$(MAKE) scan-check-cases scan-check
+	$(MAKE) base-layer-cases
 
 # The whole sign-off from a clean build, then the project's own checks: floorplan and spare grid,
 # four-state simulation, scan shift through every chain, and the clock report of the final tree.
