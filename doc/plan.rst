@@ -408,3 +408,8 @@ axi_clk domain (status_hook_s2_uncorrectable), a reserved STATUS bit that reads 
 write-one-to-clear strobe and read select, and a spare input of the interrupt OR (irq_hook_spare).
 These nets carry keep attributes in the A0 RTL, and the floorplan check confirms that each is in
 the A0 netlist.
+
+B0 may change mcon, met1 and the layers above. Its GDS is compared with A0's by a flat XOR of
+every layer through li1: the wells, diffusion and tap, implants and threshold adjusts, poly, npc,
+licon1 and li1, with their pins, labels and area markers and the mask layers derived from them.
+Any difference fails the hand-off.

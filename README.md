@@ -67,7 +67,7 @@ exceptions, taps) in CI.
 | tests/ | model tests, unit benches, the four-state and scan shift benches, and the checks' bad cases |
 | constraints/ | SDC for the functional modes and scan shift |
 | flow/ | Yosys and OpenROAD scripts, one file a stage, driven by the Makefile |
-| scripts/ | floorplan, spare-grid and scan-length checks, and the ABC cell-cost Liberty writer |
+| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, and the ABC cell-cost Liberty writer |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification (plan), interface, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
@@ -85,8 +85,19 @@ command, which is the project's sign-off. Only SIGNOFF PASS from `signoff` count
 runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
-the synthesized netlist and the scan shift through every chain, each with its bad case. It takes
-about 23 minutes (commit cbb9c34, clean clone, empty HOME).
+the synthesized netlist and the scan shift through every chain, each with its bad case, and the
+base-layer comparison's cases. It took about 23 minutes at commit cbb9c34 (clean clone, empty
+HOME), before the base-layer cases were added.
+
+`make base-layer-check` compares the B0 GDS (build/b0/final.gds) with A0's (build/flow/final.gds),
+flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
+difference or a missing file. Its cases (`make base-layer-cases`) are small layouts of the kit's
+cells built at test time. An identical copy, one at half the database unit and one with added
+metal and vias must pass. A moved or added cell, a missing npc layer, an added li1 label, a file
+without the top cell and a truncated file must not. On an unrouted A0 GDS of the full die (commit
+daba844) the comparison with itself passed in 89 s with a peak of 515 MiB resident, and with a
+copy in which one flop was moved by one site it failed on 16 layers in 113 s with a peak of
+590 MiB.
 
 The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make route` and
 `make final`, each saving its database in build/flow and redone only when its inputs change.
