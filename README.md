@@ -95,9 +95,9 @@ difference or a missing file. Its cases (`make base-layer-cases`) are small layo
 cells built at test time. An identical copy, one at half the database unit and one with added
 metal and vias must pass. A moved or added cell, a missing npc layer, an added li1 label, a file
 without the top cell and a truncated file must not. On an unrouted A0 GDS of the full die (commit
-daba844) the comparison with itself passed in 89 s with a peak of 515 MiB resident, and with a
-copy in which one flop was moved by one site it failed on 16 layers in 113 s with a peak of
-590 MiB.
+daba844) the comparison with itself passed in 72 s with a peak of 515 MiB resident, and with a
+copy in which one flop was moved by one site it failed on 16 layers in 114 s with a peak of
+593 MiB.
 
 The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make route` and
 `make final`, each saving its database in build/flow and redone only when its inputs change.
