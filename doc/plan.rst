@@ -276,49 +276,61 @@ the AXI side takes no event while the core is in reset.
 Floorplan
 ---------
 
-The block is one flat level. The floorplan script derives the outline from the synthesized cell
-area, so that standard cells fill 45% of the core less the macros with their channels and the
-keep-out, at an aspect ratio of 3:2. For commit 20b0748 that is 3,240 x 2,160 um.
+The block is one flat level on a fixed outline of 3,240 x 2,160 um (3:2), the die area that the
+specification sets. Standard cells fill 44.6% of the core less the macros with their channels and
+the keep-out (commit 417255f, run 14); the floorplan script reports that figure.
 
-- The nine frame-buffer SRAMs form a 3 x 3 stack at the south-east, with 60 um channels between
-  macros and 40 um on the outside, because every SRAM edge carries pins (review finding R2). The
-  rows of the stack alternate orientation (R0, MX, R0), so that the write pins of one row and the
-  read pins of the next share a channel. Each macro's top edge sits 0.8 um above a multiple of
-  6.9 um, which routed on this kit. Soft placement blockages keep the channels for the read
-  capture and write-back cells of their macros.
+- The nine frame-buffer SRAMs form a 3 x 3 stack against the core's south and east edges, with
+  60 um channels between macros and 40 um on the outside, because every SRAM edge carries pins
+  (review finding R2). The rows alternate orientation (R0, MX, R0). Port 1's read pins of rows 0
+  and 1 face the lower inner channel, port 0's write pins of rows 1 and 2 the upper inner
+  channel, row 0's write pins the south channel and row 2's read pins the channel above the stack.
+  Each macro's top edge sits 0.8 um above a multiple of 6.9 um, which routed on this kit. Soft
+  placement blockages keep the inner channels for the capture and write cells of their macros.
+- Each cell on a net to one SRAM signal pin (capture registers, write-data muxes, address
+  registers) is held beside that pin through global placement. Left free, the placer put a third
+  of them in the channel on the far side of their macro (run 14).
 - The list RAM sits in the north band beside the keep-out, between the solvers and the readout.
-- The keep-out, about 8% of the outline at the north-east corner (795 x 691 um for 20b0748),
-  has no rows, cells, pins or wires below met5.
+- The keep-out, about 8% of the outline at the north-east corner (795 x 691 um), has no rows,
+  cells, pins or wires below met5.
 - The syndrome units fill the west strip next to the line pins, since all three read every line
   word. The solvers, locators and stage-one search fill the north band, between the syndrome
   hand-offs at the west and the list RAM. The readout XOR sits beside the list RAM, whose two
   read ports feed it four list entries a cycle in a burst, and the egress follows it at the top of
   the stack toward the client pins.
-- Pins: line and clock ports west, client east below the keep-out, AXI north west of the
-  keep-out, scan south.
+- Pins: line and clock ports west, client east below the keep-out (the client port buffers sit in
+  the stack's east channel), AXI north west of the keep-out, scan south.
 - Signals use met1 to met4. The grid is met1 rails, met4 straps between the macros and met5
   straps across the block, with macro grids to the SRAMs' met4 supply pins.
 
 The synthesized netlist is flat, so only registers keep their unit's name, and the placer puts
 each unit where its connections pull it. The place stage reports each unit's registers with their
-centre and the box of the middle 80% of them. For commit 1b0a437 (run 11) the syndrome units lie
-at x = 240 to 380 um, the stage-two update array in the south of the west strip
-(x = 120 to 770 um, y = 500 to 1,150 um), the solvers and locators in the north band at
-y = 1,470 to 1,950 um, the readout XOR at (2,014, 2,011) beside the list RAM at (2,165, 1,693),
-and the egress at (1,934, 1,441), at the top of the stack's channels. Nothing but the client
-port buffers pulls cells into the east strip, which stays 2.2% full. The next floorplan gives
-that width to the west strip, with the stack against the core's east edge and the client pins in
-its outer channel.
+centre and the box of the middle 80% of them. In run 14 the stage-one syndromes lie along the
+south of the west strip (y = 33 to 237 um), the stage-two update array and frame syndromes above
+them (x = 105 to 903 um, y = 335 to 1,172 um), the GFEC syndromes and solver in the north-west
+(y = 1,224 to 2,054 um), the stage-one search in the north band (y = 1,575 to 1,809 um), and
+the stage-two search beside the list RAM. After placement of run 14 the west strip is 44.9%
+full, the north band 43.2% and the channels 18.6%.
 
-After placement of run 11 the west strip is 47.7% full, the north band 54.3%, the east strip 2.2%
-and the channels 20.3% (review finding R11). At a target density of 0.50 (run 12) they are 50.7%,
-51.6%, 7.0% and 22.5%.
+Wires across the stack
+~~~~~~~~~~~~~~~~~~~~~~
 
-This floorplan does not route yet. Global routing of run 12 left 102,291 tracks of overflow on
-met1 to met4, three quarters of it in tiles over the SRAMs and the keep-out, which have no
-capacity: the wires between the logic regions and the stack did not fit through the 60 um
-channels, and the logic regions themselves run near their resources. The channel widths and the
-place of the units that talk to the macros are therefore open (review findings R2 and R11).
+No signal can cross a macro: the SRAMs' obstructions cover met1 to met4. A net between two
+channels must run around a macro through the vertical channels, up to 700 um out of its way.
+Each macro's read port and write port lie on opposite edges, so three kinds of net cross a macro
+row:
+
+- The write-back data. A write-back reads the old word on port 1 into the capture register and
+  writes it, corrected, on port 0 two cycles later, so its 32 bits cross the macro (288 nets).
+- The readout and write-back selects. Each bit of rd_data and wb_old_data selects among nine
+  capture registers in two channels, and the placer put a part of each select in the upper
+  inner channel, between them.
+- The line data, line row and write-back flips and rows, which go to the write pins of all nine
+  macros, in the south and the upper inner channel.
+
+Global routing of run 14's global placement put three quarters of its overflow over the
+macros, on 334 nets, and the capture nets alone accounted for 6,190 tile crossings. The
+write-back read on port 0 would keep the read-modify-write on one edge of each macro.
 
 Clock trees
 -----------
