@@ -230,17 +230,19 @@ Memories
 Memory        Macro                                  Use
 ============  =====================================  ===========================================
 frame buffer  9 x sky130_sram_2kbyte_1rw1r_32x512_8  Ring of 4,608 words, macro = address mod 9.
-                                                     Port 0 writes the line, port 1 reads the
-                                                     client.
+                                                     Port 0 writes the line and serves the
+                                                     write-back, port 1 reads the client.
 list RAM      1 x sky130_sram_1kbyte_1rw1r_32x256_8  GFEC: three row banks of lists. EFEC: two
                                                      banks of 128 stage-two locators.
 ============  =====================================  ===========================================
 
 The macros give read data after the falling edge and have a typical Liberty view only, so every
 read is captured in a register next to the macro, and timing through them is an estimate. In EFEC
-the write-back reads port 1 in cycle t and writes port 0 in t + 2, so the macro must be free of
-the readout in t and of the line write in t + 2 (review finding R12). A write-back of a word that
-is still in flight from an earlier write-back waits until that write has landed, so two
+the write-back reads port 0 in cycle t and writes it in t + 2, so port 0 must be free of the line
+write and of an earlier write-back's write in t, and of the line write in t + 2 (review finding
+R12). Both accesses and their capture register stay on the port 0 edge of the macro, because
+write-back data that crossed the macro to port 1 overflowed global routing. A write-back of a word
+that is still in flight from an earlier write-back waits until that write has landed, so two
 corrections in one word never undo each other (second review case 1).
 
 In GFEC a codeword's eight (position, value) entries go two to a word beside a status word, so a

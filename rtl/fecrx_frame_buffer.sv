@@ -1,8 +1,8 @@
 // Ring of 4,608 words in nine macros, word address = 9 * macro row + macro. Port 0 takes the line
-// write every cycle and the write-back write, port 1 takes the readout and the write-back read.
-// A readout request passes a per-macro address register, the macro, a capture flop beside the
-// macro and a 9:1 select register. A write-back is read on port 1 and written back on port 0 two
-// cycles later from the capture flop, so it is accepted only when both slots are free.
+// write every cycle and the whole write-back, port 1 takes only the readout. A readout request
+// passes a per-macro address register, the macro, a capture flop beside port 1 and a 9:1 select
+// register. A write-back is read on port 0 and written back on port 0 two cycles later from a
+// capture flop beside port 0, so it is accepted only when both port 0 slots are free.
 module fecrx_frame_buffer
   import fecrx_pkg::*;
 (
@@ -59,7 +59,7 @@ module fecrx_frame_buffer
     end
   end
 
-  // Macro of the line write two cycles ahead
+  // Macro of the line write three cycles ahead
   always_comb begin
     if (write_macro >= 4'(MACROS - 2)) begin
       line_macro_ahead = write_macro - 4'(MACROS - 2);
@@ -139,8 +139,11 @@ module fecrx_frame_buffer
   logic write_slot_free;
   logic word_in_flight;
 
+  // An accepted write-back uses its macro's port 0 to read one cycle later and to write three
+  // cycles later. The read slot must be clear of the line write (write_macro now) and of the write
+  // of a write-back accepted two cycles earlier (wb2), the write slot of the line write only.
   assign decode_ready = decoded_address == wb_address;
-  assign read_slot_free = !(rd_request && (rd_macro == decoded_macro));
+  assign read_slot_free = (write_macro != decoded_macro) && !(wb2_valid && (wb2_macro == decoded_macro));
   assign write_slot_free = line_macro_ahead != decoded_macro;
   assign word_in_flight = (wb1_valid && (wb1_address == wb_address)) || (wb2_valid && (wb2_address == wb_address));
   assign wb_ready = active && wb_valid && decode_ready && read_slot_free && write_slot_free && !word_in_flight;
@@ -190,7 +193,6 @@ module fecrx_frame_buffer
 
   // Port 1 address registers, one per macro
   logic [MACROS-1:0] readout_select;
-  logic [MACROS-1:0] writeback_read_select;
   logic [MACROS-1:0] read_enable;
   logic [8:0]        read_row [MACROS];
   logic [MACROS-1:0] read_active;
@@ -198,7 +200,6 @@ module fecrx_frame_buffer
   always_comb begin
     for (int k = 0; k < MACROS; k++) begin
       readout_select[k] = rd_request && (rd_macro == 4'(k));
-      writeback_read_select[k] = wb_ready && (decoded_macro == 4'(k));
     end
   end
 
@@ -207,7 +208,7 @@ module fecrx_frame_buffer
       read_enable <= '0;
       read_active <= '0;
     end else begin
-      read_enable <= readout_select | writeback_read_select;
+      read_enable <= readout_select;
       read_active <= read_enable;
     end
   end
@@ -216,9 +217,28 @@ module fecrx_frame_buffer
     for (int k = 0; k < MACROS; k++) begin
       if (readout_select[k]) begin
         read_row[k] <= rd_row;
-      end else if (writeback_read_select[k]) begin
-        read_row[k] <= decoded_row;
       end
+    end
+  end
+
+  // Port 0 write-back read enables, the row is wb1_row
+  logic [MACROS-1:0] writeback_read_select;
+  logic [MACROS-1:0] writeback_read_enable;
+  logic [MACROS-1:0] writeback_read_active;
+
+  always_comb begin
+    for (int k = 0; k < MACROS; k++) begin
+      writeback_read_select[k] = wb_ready && (decoded_macro == 4'(k));
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      writeback_read_enable <= '0;
+      writeback_read_active <= '0;
+    end else begin
+      writeback_read_enable <= writeback_read_select;
+      writeback_read_active <= writeback_read_enable;
     end
   end
 
@@ -248,27 +268,37 @@ module fecrx_frame_buffer
     end
   end
 
-  // Macros, port 0 write mux and read capture
+  // Macros, port 0 mux and the two read captures
   logic [MACROS-1:0] writeback_write_select;
   logic [31:0]       capture [MACROS];
+  logic [31:0]       writeback_capture [MACROS];
+  logic [31:0]       port0_read_data [MACROS];
   logic [31:0]       port1_data [MACROS];
 
   for (genvar k = 0; k < MACROS; k++) begin : g_macro
     logic [31:0] port0_data;
     logic [8:0]  port0_row;
-    logic [31:0] port0_read_unused;
 
     assign writeback_write_select[k] = wb3_select[k];
-    assign port0_data = writeback_write_select[k] ? (capture[k] ^ wb3_flip) : line_data;
-    assign port0_row = writeback_write_select[k] ? wb3_row : line_row;
+    assign port0_data = writeback_write_select[k] ? (writeback_capture[k] ^ wb3_flip) : line_data;
+
+    always_comb begin
+      if (writeback_write_select[k]) begin
+        port0_row = wb3_row;
+      end else if (writeback_read_enable[k]) begin
+        port0_row = wb1_row;
+      end else begin
+        port0_row = line_row;
+      end
+    end
 
     fecrx_sram_512x32 ram (
       .clock            (clock),
-      .port0_enable     (line_select[k] || writeback_write_select[k]),
-      .port0_write      (1'b1),
+      .port0_enable     (line_select[k] || writeback_read_enable[k] || writeback_write_select[k]),
+      .port0_write      (!writeback_read_enable[k]),
       .port0_address    (port0_row),
       .port0_write_data (port0_data),
-      .port0_read_data  (port0_read_unused),
+      .port0_read_data  (port0_read_data[k]),
       .port1_enable     (read_enable[k]),
       .port1_address    (read_row[k]),
       .port1_read_data  (port1_data[k])
@@ -277,6 +307,9 @@ module fecrx_frame_buffer
     always_ff @(posedge clock) begin
       if (read_active[k]) begin
         capture[k] <= port1_data[k];
+      end
+      if (writeback_read_active[k]) begin
+        writeback_capture[k] <= port0_read_data[k];
       end
     end
   end
@@ -287,7 +320,7 @@ module fecrx_frame_buffer
       rd_data <= capture[readout3_macro];
     end
     if (wb3_valid) begin
-      wb_old_data <= capture[wb3_macro];
+      wb_old_data <= writeback_capture[wb3_macro];
       wb_old_flip <= wb3_flip;
     end
   end
@@ -312,10 +345,10 @@ module fecrx_frame_buffer
   end
 
   // No macro port is asked twice in one cycle
-  port1_single : assert property (@(posedge clock) disable iff (!checking)
-    (readout_select & writeback_read_select) == '0);
   port0_single : assert property (@(posedge clock) disable iff (!checking)
     (line_select & writeback_write_select) == '0);
+  port0_one_use : assert property (@(posedge clock) disable iff (!checking)
+    ((line_select & writeback_read_enable) | (line_select & writeback_write_select) | (writeback_read_enable & writeback_write_select)) == '0);
 
   // Requests stay inside the ring and the two address forms agree
   write_pointer_aligned : assert property (@(posedge clock) disable iff (!checking)

@@ -272,8 +272,8 @@ module fecrx_infra_bench;
   int          client_errors_shown = 0;
   int          writeback_accepted = 0;
   int          writeback_decoding = 0;
-  int          writeback_readout_wait = 0;
-  int          writeback_line_wait = 0;
+  int          writeback_read_wait = 0;
+  int          writeback_write_wait = 0;
   int          writeback_word_wait = 0;
 
   // Per-frame counts the bench expects at frame end
@@ -455,9 +455,9 @@ module fecrx_infra_bench;
       end else if (!dut.u_frame_buffer.decode_ready) begin
         writeback_decoding++;
       end else if (!dut.u_frame_buffer.read_slot_free) begin
-        writeback_readout_wait++;
+        writeback_read_wait++;
       end else if (!dut.u_frame_buffer.write_slot_free) begin
-        writeback_line_wait++;
+        writeback_write_wait++;
       end else begin
         writeback_word_wait++;
       end
@@ -985,7 +985,7 @@ module fecrx_infra_bench;
     expect_read(8'h1C, 32'(expected_delivered));
   endtask
 
-  // Negative check: accept a write-back on the readout's macro, the port assertion must fire
+  // Negative check: accept a write-back whose port 0 read is taken, the port assertion must fire
   task automatic test_port_assertion();
     use_writeback = 1'b1;
     force dut.u_frame_buffer.read_slot_free = 1'b1;
@@ -1055,8 +1055,8 @@ module fecrx_infra_bench;
       end
     endcase
     if (writeback_accepted > 0) begin
-      $display("write-back: %0d accepted; waiting cycles: %0d decode, %0d readout slot, %0d line slot, %0d word in flight",
-               writeback_accepted, writeback_decoding, writeback_readout_wait, writeback_line_wait, writeback_word_wait);
+      $display("write-back: %0d accepted; waiting cycles: %0d decode, %0d read slot, %0d write slot, %0d word in flight",
+               writeback_accepted, writeback_decoding, writeback_read_wait, writeback_write_wait, writeback_word_wait);
     end
     if (writeback_queue_address.size() != 0) begin
       errors++;
