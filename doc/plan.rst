@@ -322,17 +322,17 @@ channels must run around a macro through the vertical channels, up to 700 um out
 Each macro's read port and write port lie on opposite edges, so three kinds of net cross a macro
 row:
 
-- The write-back data. A write-back reads the old word on port 1 into the capture register and
-  writes it, corrected, on port 0 two cycles later, so its 32 bits cross the macro (288 nets).
+- The write-back data, up to run 14. A write-back read the old word on port 1 into the capture
+  register and wrote it, corrected, on port 0 two cycles later, so its 32 bits crossed the macro
+  (288 nets). It now reads and writes on port 0 (Memories).
 - The readout and write-back selects. Each bit of rd_data and wb_old_data selects among nine
-  capture registers in two channels, and the placer put a part of each select in the upper
-  inner channel, between them.
+  capture registers in two channels, and in run 14 the placer put a part of each select in the
+  upper inner channel, between them.
 - The line data, line row and write-back flips and rows, which go to the write pins of all nine
   macros, in the south and the upper inner channel.
 
 Global routing of run 14's global placement put three quarters of its overflow over the
-macros, on 334 nets, and the capture nets alone accounted for 6,190 tile crossings. The
-write-back read on port 0 would keep the read-modify-write on one edge of each macro.
+macros, on 334 nets, and the capture nets alone accounted for 6,190 tile crossings.
 
 Clock trees
 -----------
