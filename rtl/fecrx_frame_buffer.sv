@@ -314,13 +314,51 @@ module fecrx_frame_buffer
     end
   end
 
+  // Selects, split by channel
+  // Port 1's capture registers of macros 0 to 5 sit in the channel between stack rows 0 and 1,
+  // those of macros 6 to 8 above row 2. Port 0's sit below row 0 (macros 0 to 2) and between
+  // rows 1 and 2 (macros 3 to 8). Each part is kept as a net of its own, so that synthesis
+  // cannot mix captures of two channels in one gate and only the 32 bits of each part cross the
+  // stack.
+  (* keep *) logic [31:0] readout_lower;
+  (* keep *) logic [31:0] readout_upper;
+  (* keep *) logic [31:0] writeback_lower;
+  (* keep *) logic [31:0] writeback_upper;
+
+  always_comb begin
+    readout_lower = '0;
+    readout_upper = '0;
+    writeback_lower = '0;
+    writeback_upper = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (readout3_macro == 4'(k)) begin
+        readout_lower = capture[k];
+      end
+    end
+    for (int k = 6; k < MACROS; k++) begin
+      if (readout3_macro == 4'(k)) begin
+        readout_upper = capture[k];
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (wb3_macro == 4'(k)) begin
+        writeback_lower = writeback_capture[k];
+      end
+    end
+    for (int k = 3; k < MACROS; k++) begin
+      if (wb3_macro == 4'(k)) begin
+        writeback_upper = writeback_capture[k];
+      end
+    end
+  end
+
   // Select registers
   always_ff @(posedge clock) begin
     if (readout3_valid) begin
-      rd_data <= capture[readout3_macro];
+      rd_data <= readout_lower | readout_upper;
     end
     if (wb3_valid) begin
-      wb_old_data <= writeback_capture[wb3_macro];
+      wb_old_data <= writeback_lower | writeback_upper;
       wb_old_flip <= wb3_flip;
     end
   end
