@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is at the slow corner (ss, 1.60 V, 100 C) with 360 ps
 of setup uncertainty; hold at the fast corner. Slack is that of the last stage that reported
-timing, which for runs 10 to 12 is the clock tree on placement parasitics. Overflow is global
+timing, which for runs 10 to 16 is the clock tree on placement parasitics. Overflow is global
 routing's total in tracks. A dash is a figure the run did not reach.
 
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
@@ -22,4 +22,7 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 11     1b0a437   clock tree, global route      -0.019    -0.019     +0.070     stopped    --        --          r11_density.rst
 12     8077e00   global route                  -0.099    -0.099     +0.059     102,291    --        --          r12_first_pass.rst
 13     283f41c   bench, coverage, mutants      --        --         --         --         --        --          r13_cut_frames.rst
+14     5655970   global route                  -0.082    -0.082     +0.067     70,593     --        --          r14_stack_crossings.rst
+15     c1d6132   global placement (stopped)    --        --         --         --         --        --          r14_stack_crossings.rst
+16     0c9ff83   clock tree, global route      +0.007    0          +0.076     pending    --        --          r14_stack_crossings.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
