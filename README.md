@@ -10,11 +10,11 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after the clock tree: the 3 x 3 frame-buffer stack, the list RAM in the north band, the keep-out at the north-east corner](doc/layout.png)
+![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM in the north band, the keep-out at the north-east corner, and the routing congestion over the logic](runs/r14_congestion.png)
 
-*Clock-tree database of commit 8077e00 (run 12): syndrome units and the stage-two update array in
-the west strip, solvers, locators and the readout in the north band, the keep-out in dark red.
-Global routing of this database overflows (runs/r12_congestion.png).*
+*Routing congestion after global routing of commit 5655970 (run 14): the west strip and most of
+the north band are over their met1 to met4 resources, and wires that cross the SRAM stack show as
+overflow over the macros.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers and
@@ -23,36 +23,37 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 ## Status
 
 The design is not signed off, and the RTL is not frozen. The full design has been built through
-the clock tree and global routing with every unit of the plan. Global routing overflows, mostly
-where wires have to cross the SRAM stack, so detailed routing, GDS and the whole sign-off run are
-still open, and the floorplan has to change first (run 12). The figures below name the run in
+the clock tree and global routing with every unit of the plan, and meets setup and hold after the
+tree on placement parasitics (run 16). Global routing still overflows, so detailed routing, GDS
+and the whole sign-off run are open (runs 14 to 16). The figures below name the run in
 [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, commit ddb0b9b) | met |
-| GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, commit ddb0b9b) | met |
-| EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, commit ddb0b9b) | met |
-| Bench runs | all pass | 12 of 12 (run 13) | met |
+| Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, commit 0c9ff83) | met |
+| GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, commit 0c9ff83) | met |
+| EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, commit 0c9ff83) | met |
+| Bench runs | all pass | 12 of 12 (commit 0c9ff83) | met |
 | Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (run 13) | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (run 13) | met |
-| Planned size | about 37,000 cells | 99,752 cells, 1.11 mm2 (run 11) | corrected in the plan (Size) |
-| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 99,742 cells counted by sign-off (run 11) | met at synthesis |
-| Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2 (run 12) | met |
-| Starting utilization | 45% | 44.6% at the floorplan (run 12) | met |
-| Keep-out | about 8%, north-east, nothing below met5 | 795 x 691 um, 7.85%, empty after global placement (run 12) | met at placement |
-| Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 12) | met |
-| Spare groups | about 2%, within 100 um | 230 groups, 2.08%, farthest point 95.2 um (run 12) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | +0.030 ns after placement, -0.099 ns after the tree (run 12) | open: routing |
-| Hold at ff | no violation | +0.059 ns after the tree, placement parasitics (run 12) | open: routing |
-| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.16 to 6.64 ns against a mean of 6.46 ns at ss (run 12) | met at the tree |
-| Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on the tree's netlist as a trial (run 12) | open: final netlist |
-| Scan | 16 chains, axi_clk flops alone | 14 chains of 1,684 flops, one of 1,670 and one of 161, all shift in simulation (CI, commit cbb9c34) | met at placement |
-| No unknown control output after reset | four-state simulation | none on the synthesized netlist (CI) | met |
-| Signals on met1 to met4 | global route without overflow | 102,291 tracks over, 73% of the derated resources used (run 12) | open: floorplan |
+| Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
+| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
+| Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
+| Starting utilization | 45% | 44.8% at the floorplan (run 16) | met |
+| Keep-out | about 8%, north-east, nothing below met5 | 795 x 691 um, 7.85%, empty after global placement (run 16) | met at placement |
+| Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
+| Spare groups | about 2%, within 100 um | 230 groups, 2.06%, farthest point 95.7 um (run 16) | met at placement |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.037 ns after placement, +0.007 ns after the tree (run 16) | open: routing |
+| Hold at ff | no violation | +0.076 ns after the tree, placement parasitics (run 16) | open: routing |
+| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.54 to 7.03 ns against a mean of 6.60 ns at ss (run 16) | met at the tree |
+| Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on run 12's tree netlist as a trial | open: final netlist |
+| RTL against netlist | sign-off's rtl check | 7 of 7 items on run 14's placed netlist as a trial | open: final netlist |
+| Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 16) | met at placement |
+| No unknown control output after reset | four-state simulation | none on the synthesized netlist (run 16) | met |
+| Signals on met1 to met4 | global route without overflow | 70,593 tracks over (run 14) | open: routing |
 | Static IR drop | at most 3% per rail | not yet measured | open |
 | DRC, LVS, antennas | clean | not yet routed | open |
-| B0 stepping | two metal-only ECOs | RTL and bench patches in eco/, 12 of 12 B0 bench runs on the RTL (signoff/fecrx_b0.toml); ECO scripts not started | open |
+| B0 stepping | two metal-only ECOs | RTL and bench patches in eco/, 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO scripts not yet run on a routed database | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
 exceptions, taps) in CI.
