@@ -71,8 +71,11 @@ foreach sram [$block getInsts] {
 }
 puts "SRAM pin cells: [llength $anchored] held beside their pins"
 
+# Routability-driven: global routing after the tree of run 16 was darkest over the stage-two update
+# array and the stage-one syndromes in the south-west, so the placer widens cells where its own
+# congestion estimate runs high.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.45 -max_phi_coef 1.03
+global_placement -density 0.45 -max_phi_coef 1.03 -routability_driven
 foreach cell $anchored {
     $cell setPlacementStatus PLACED
 }
