@@ -51,13 +51,19 @@ set list_width [expr {[[$list_macro getMaster] getWidth] / double($microns)}]
 set list_height [expr {[[$list_macro getMaster] getHeight] / double($microns)}]
 
 # Channels
-# Every SRAM edge carries pins, so every edge gets a channel: 60 um between macros, 40 um between
-# a macro and logic or the core edge.
+# Every SRAM edge carries pins, so every edge gets a channel, 40 um between a macro and logic or
+# the core edge. The channels between the stack's rows carry each row's pin nets and the broadcasts to the write
+# pins along the whole stack, and those between its columns the wires that go round a macro. At
+# 60 um both filled, and global routing of run 16 sent wires across the macros, where it counted
+# most of its overflow. The row channels are 100 um and the column channels 80 um; the list RAM
+# keeps 60 um to the stack.
 set channel_inner 60.0
+set channel_rows 100.0
+set channel_columns 80.0
 set channel_outer 40.0
 set capture_room 15.0
-set stack_width [expr {3 * $macro_width + 2 * $channel_inner + 2 * $channel_outer}]
-set stack_height [expr {3 * $macro_height + 2 * $channel_inner + 2 * $channel_outer}]
+set stack_width [expr {3 * $macro_width + 2 * $channel_columns + 2 * $channel_outer}]
+set stack_height [expr {3 * $macro_height + 2 * $channel_rows + 2 * $channel_outer}]
 
 # Outline
 # The outline is fixed at 3,240 x 2,160 um, 3:2, the die area that the specification sets. The
@@ -104,7 +110,7 @@ set column_x {}
 set x [snap_up [expr {$stack_llx + $channel_outer}] $core_llx $site_width]
 foreach column {0 1 2} {
     lappend column_x $x
-    set x [snap_up [expr {$x + $macro_width + $channel_inner}] $core_llx $site_width]
+    set x [snap_up [expr {$x + $macro_width + $channel_columns}] $core_llx $site_width]
 }
 
 # Macro heights
@@ -124,7 +130,7 @@ set row_y {}
 set y [aligned_bottom [expr {$stack_lly + $channel_outer}] $macro_height]
 foreach row {0 1 2} {
     lappend row_y $y
-    set y [aligned_bottom [expr {$y + $macro_height + $channel_inner}] $macro_height]
+    set y [aligned_bottom [expr {$y + $macro_height + $channel_rows}] $macro_height]
 }
 
 # place_macro moves a macro by a fraction of a track to align its pins, so the height is set
