@@ -24,5 +24,5 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 13     283f41c   bench, coverage, mutants      --        --         --         --         --        --          r13_cut_frames.rst
 14     5655970   global route                  -0.082    -0.082     +0.067     70,593     --        --          r14_stack_crossings.rst
 15     c1d6132   global placement (stopped)    --        --         --         --         --        --          r14_stack_crossings.rst
-16     0c9ff83   clock tree, global route      +0.007    0          +0.076     pending    --        --          r14_stack_crossings.rst
+16     0c9ff83   clock tree, global route      +0.007    0          +0.076     68,532     --        --          r14_stack_crossings.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -114,6 +114,37 @@ So two causes remain. The wires that cross the stack, fewer since run 16, must s
 the macros, and the logic regions' own wiring after repair and the tree exceeds met1 to met4 at
 the flow's adjustments.
 
+Tree and global route of run 16
+-------------------------------
+
+Run 16 (0c9ff83) meets setup and hold after the tree on placement parasitics: WNS +0.007 ns,
+TNS 0, hold +0.076 ns, with 5,361 repair buffers and 3,769 hold buffers (2,842 of them ahead of
+a scan input). core_clk's registers spread 1.00 ns at the slow corner (6.12 to 7.12 ns), and
+axi_clk's mean is 0.17 ns after core_clk's. Global routing, with the flow's adjustments and with
+the stock 0.2 on every layer (a probe of the tree's database), both with 30 extra iterations::
+
+    flow adjustments                  stock 0.2
+    met1    511980  401269  78.38%    771060  530746  68.83%   overflow 24966 / 16945
+    met2    601483  496774  82.59%    750040  553973  73.86%   overflow 29782 / 20134
+    met3    645516  431641  66.87%    568492  303738  53.43%   overflow  8036 /  3670
+    met4    408908  226967  55.51%    354863  149534  42.14%   overflow  5748 /  2313
+    Total wirelength: 14711214 um     14288402 um
+
+68,532 and 43,062 tracks of overflow. The report lists at most 10,000 tiles in each direction,
+so it is a sample: in it, 80% (flow) and 89% (stock) of the overflow lies in tiles with no
+capacity, over the SRAMs and the keep-out, and most of that more than 35 um inside a macro.
+The nets there are now mostly repair-buffer nets (12,321 crossings in the stock probe), clock
+nets and the stack's own nets. Many join two points of one row channel or a row channel and a
+column channel, which an L-shaped route along the channels would join, so the channels were full
+rather than the nets forced across. The congestion map of the stock probe
+(r16_congestion_stock.png) is darkest in the south-west of the west strip, over the stage-two
+update array and the stage-one syndromes.
+
+Two changes follow, each in a run of its own: routability-driven global placement (run 17,
+d554c46) for the south-west, and 100 um row channels with 80 um column channels (run 18,
+7e32af9) for the stack. The wider channels take 80 um of the north band's height and 40 um of
+the west strip's width, and the floorplan's utilization rises from 44.8% to 48.6%.
+
 Not run
 -------
 
