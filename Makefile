@@ -40,7 +40,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: b0-sources handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
+.PHONY: b0-sources b0 handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
         scan-check scan-check-cases base-layer-check base-layer-cases synth scan floorplan pdn global place cts grt route \
         final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
@@ -107,6 +107,31 @@ $(B0)/design.json: design.json scripts/b0_design.py $(B0_PATCHES) $(wildcard rtl
 	cp -r rtl tb $(B0)/
 	for patch in $(B0_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(B0) < $$patch || exit 1; done
 	python3 scripts/b0_design.py design.json $(B0) $@
+
+# B0 netlist for the equivalence proof, by the same synthesis script in a folder of its own, and
+# the metal-only ECO on the A0 routed database. Their stamps follow the A0 stages' scheme.
+B0_BUILD := $(B0)/flow
+B0_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B0)/design.json"))["files"]))' 2>/dev/null)
+INPUTS_b0_synth := $(RTL) $(B0_PATCHES) scripts/b0_design.py flow/synth.tcl scripts/abc_liberty.py $(SETUP)
+INPUTS_b0_eco := flow/eco_b0.tcl flow/spares.tcl flow/export.tcl $(SETUP)
+
+$(B0_BUILD)/%.hash: FORCE | $(B0)/design.json
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_b0_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+b0: $(B0_BUILD)/synth.v $(B0_BUILD)/final.odb
+
+$(B0_BUILD)/synth.v: $(B0)/design.json $(B0_BUILD)/synth.hash
+	mkdir -p $(B0_BUILD)/views
+	$(OPENROAD) -log $(B0_BUILD)/views.log flow/setup.tcl
+	cp $(BUILD)/views/sky130_sram_*_slow.lib $(B0_BUILD)/views/
+	python3 scripts/abc_liberty.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(B0_BUILD)/views/abc_cells_slow.lib
+	FECRX_BUILD=$(B0_BUILD) FECRX_RTL="$(B0_RTL)" yosys -c flow/synth.tcl > $(B0_BUILD)/synth.log 2>&1 || (tail -20 $(B0_BUILD)/synth.log && false)
+	@grep -A3 "cells$$" $(B0_BUILD)/synth_stat.txt | head -4
+
+$(B0_BUILD)/final.odb: $(BUILD)/final.odb $(B0_BUILD)/eco.hash
+	$(OPENROAD) -log $(B0_BUILD)/eco.log flow/eco_b0.tcl
 
 # Hand-off views of each revision: GDS, LEF, netlist, Liberty and SPEF at three corners (one
 # session a corner, so that no view takes another corner's delays), and the SDC of each mode

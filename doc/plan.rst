@@ -423,6 +423,31 @@ write-one-to-clear strobe and read select, and a spare input of the interrupt OR
 These nets carry keep attributes in the A0 RTL, and the floorplan check confirms that each is in
 the A0 netlist.
 
+The B0 ECO (flow/eco_b0.tcl, `make b0`) starts from the A0 routed database and changes only
+connections, so only the touched nets are routed again, on met1 to met4. Each gate is taken
+from the spare group nearest the pins it joins, and each change must stay within 30 spares.
+Synthesis kept the named hook nets, but it often drives the logic from a copy behind buffers,
+or from the complement ahead of an inverter that only holds the name. A gate therefore goes on
+the source net of the signal and takes over all of its loads, including that inverter.
+
+- Change 1 gates each of the 16 correction enables with bit 3 of its codeword's solved count.
+  A MUX2 selects the tie level that means no correction (low for the enable, high for its
+  complement). Once a group's MUX2 is taken, a codeword nearer to that group uses its NOR2 and
+  an inverter instead, so the change takes 16 to 24 gates.
+- Change 2 takes two flops of axi_clk groups and eight gates: five MUX2, one NAND2, one NOR2
+  and one inverter. One flop holds STATUS bit 4 with the axi_clk reset. The other holds bit 4 of
+  the write data, whose A0 flop was removed in synthesis, and has its reset tied high because
+  held_data has no reset. The irq OR is a MUX2 with one input tied high, since irq_hook_spare
+  is driven from a tie cell through a buffer and has no load in the A0 netlist.
+
+The two flops are renamed after the registers they hold (u_regs.status_s2_uncorrectable_reg and
+u_regs.held_data[4]_reg, with output nets of the register names), because sign-off's RTL check
+pairs registers by name and would pair them with the spares of the same name in the RTL. The
+B0 configuration's frozen check therefore allows the spare flops' names to change, and the
+same check of the base layers still holds every cell in place. The stage fails if a change
+needs more than 30 spares or if any cell is added, moved or given another master, and it saves
+the B0 database, netlist and GDS in build/b0/flow.
+
 B0 may change mcon, met1 and the layers above. Its GDS is compared with A0's by a flat XOR of
 every layer through li1: the wells, diffusion and tap, implants and threshold adjusts, poly, npc,
 licon1 and li1, with their pins, labels and area markers and the mask layers derived from them.

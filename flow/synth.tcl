@@ -3,6 +3,9 @@
 yosys -import
 
 set build build/flow
+if {[info exists ::env(FECRX_BUILD)]} {
+    set build $::env(FECRX_BUILD)
+}
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set cells $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set files $::env(FECRX_RTL)

@@ -13,12 +13,14 @@ odb = "build/b0/flow/final.odb"
 gds = "build/b0/flow/final.gds"
 
 # Only wires and vias above li1 may change. Cells, their places, the pins and the outline stay
-# as in A0.
+# as in A0. The two spare flops that the ECO uses take the names of the registers they hold, so
+# placement misses their spare names. base_layers still holds them in place.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["base_layers", "placement", "pins", "outline"]
 layers = ["li1"]
-reason = "B0 is a metal-only stepping of A0 built from its spare cells"
+except = ["u_spare[*].group.flop_*"]
+reason = "B0 is a metal-only stepping of A0 built from its spare cells, two of its spare flops renamed"
 
 # functional modes: the frame mode is dynamic, so both time every path
 [[mode]]
