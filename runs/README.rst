@@ -23,6 +23,7 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 12     8077e00   global route                  -0.099    -0.099     +0.059     102,291    --        --          r12_first_pass.rst
 13     283f41c   bench, coverage, mutants      --        --         --         --         --        --          r13_cut_frames.rst
 14     5655970   global route                  -0.082    -0.082     +0.067     70,593     --        --          r14_stack_crossings.rst
+14 B0  22cf233   B0 ECO on run 14's tree       -0.097    -0.191     +0.039     --         --        --          r14_b0_eco_trial.rst
 15     c1d6132   global placement (stopped)    --        --         --         --         --        --          r14_stack_crossings.rst
 16     0c9ff83   clock tree, global route      +0.007    0          +0.076     68,532     --        --          r14_stack_crossings.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

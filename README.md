@@ -53,7 +53,7 @@ and the whole sign-off run are open (runs 14 to 16). The figures below name the 
 | Signals on met1 to met4 | global route without overflow | 70,593 tracks over (run 14) | open: routing |
 | Static IR drop | at most 3% per rail | not yet measured | open |
 | DRC, LVS, antennas | clean | not yet routed | open |
-| B0 stepping | two metal-only ECOs | RTL and bench patches in eco/, 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO scripts not yet run on a routed database | open |
+| B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO stage with 22 and 10 spare gates passes equiv, rtl, frozen and structure on run 14's tree database, not yet run on a routed database | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
 exceptions, taps) in CI.
@@ -110,7 +110,10 @@ checks. Detailed routing and the stages after it have not yet run on the full de
 
 `make b0-sources` puts the B0 RTL and testbench in build/b0 (the A0 sources with the patches of
 eco/ applied) with their design file, and `signoff run signoff/fecrx_b0.toml --only design,bench`
-runs the B0 bench on them.
+runs the B0 bench on them. `make b0` also synthesizes the B0 RTL into build/b0/flow/synth.v, the
+reference of the equivalence proof, and runs the ECO stage on build/flow/final.odb, which writes
+the B0 database, netlist and GDS to build/b0/flow. `signoff run signoff/fecrx_b0.toml` then
+judges B0.
 
 ## Open
 
@@ -127,5 +130,7 @@ runs the B0 bench on them.
   copy still clocks the gate 1.35 ns ahead of its registers (run 12).
 - The floorplan's east strip, which holds only the client port buffers (plan, Floorplan).
 - RTL freeze, and with it the outline as a constant of the floorplan script.
-- The B0 stepping: the RTL and bench patches pass the B0 bench; the two ECO scripts on the A0
-  routed database, their equivalence proofs and B0's whole sign-off run are not started.
+- The B0 stepping: the ECO stage has run only on run 14's tree database, without detailed
+  routing, where the readout enable gates cost 0.015 ns of WNS on placement parasitics
+  (runs/r14_b0_eco_trial.rst). Its routing, antenna repair and GDS, and B0's whole sign-off run,
+  wait for the routed A0 database.
