@@ -107,6 +107,10 @@ The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make rou
 report a stage's database (`HEATMAP="Placement Density"` adds that heat map to the picture).
 `make signoff` rebuilds the design to GDS, runs the whole sign-off and then the project's own
 checks. Detailed routing and the stages after it have not yet run on the full design.
+`make handoff` builds the hand-off views of A0 and B0 in build/handoff: GDS, abstract LEF,
+netlist, Liberty and SPEF at the slow, typical and fast corners (the kit's extraction rules for
+each, one session a corner) and the SDC of each mode. `make congestion-probe STAGE=name` routes a
+stage's database globally, for judging a placement.
 
 `make b0-sources` puts the B0 RTL and testbench in build/b0 (the A0 sources with the patches of
 eco/ applied) with their design file, and `signoff run signoff/fecrx_b0.toml --only design,bench`
@@ -117,20 +121,28 @@ judges B0.
 
 ## Open
 
-- A floorplan that routes. Global routing of run 12 overflowed by 102,291 tracks; three quarters
-  of the sampled overflowing tiles lie over the SRAMs and the keep-out, where the channels
-  between the macros could not take the wires (runs/r12_first_pass.rst).
-- Then detailed routing, GDS, the hand-off views and the whole sign-off run (`make signoff`),
-  hold at the fast corner on extracted parasitics, IR drop, DRC, LVS and antennas.
-- Sign-off's `rtl` check pairs the final netlist's registers with the RTL's by name. Synthesis
-  names the registers of unpacked arrays and of flops whose output is also a top-level net
-  otherwise, and 160 registers did not pair on the trial netlist (run 11).
-- Gated clock branches that end up to 0.38 ns after the free registers (design review D9), and
-  the worst path after the tree, a clock gate's enable at -0.099 ns: the subtree under each gate
-  copy still clocks the gate 1.35 ns ahead of its registers (run 12).
-- The floorplan's east strip, which holds only the client port buffers (plan, Floorplan).
-- RTL freeze, and with it the outline as a constant of the floorplan script.
+- Global routing still overflows: 68,532 tracks at the flow's layer adjustments and 43,062 at the
+  stock 0.2 (run 16), most of it, in the router's sampled report, over the SRAMs and the keep-out,
+  where the stack's channels could not take the wires. Run 17 (routability-driven global
+  placement) and run 18 (wider channels between the stack's rows and columns) are the next step
+  (runs/r14_stack_crossings.rst).
+- Then detailed routing, GDS, the hand-off views (`make handoff`, written and tried only on an
+  unrouted database) and the whole sign-off run (`make signoff`), hold at the fast corner on
+  extracted parasitics, IR drop, DRC, LVS and antennas.
+- Of 3,769 hold buffers after the tree, 2,842 sit ahead of a scan input: chains are stitched by
+  place before the tree, and adjacent flops on different branches differ in arrival (run 16).
+- Gated clock branches that end up to 0.38 ns after the free registers (design review D9). After
+  the tree of run 16 the worst path before repair is still a clock gate's enable (-0.989 ns);
+  repair brings the design to +0.007 ns.
+- The rtl check passed on run 14's placed netlist, but the B0 trial saw the A0 configuration's
+  check fail on run 14's tree database (registers abort_word[1:0] and frame_solve_id[7] without a
+  partner). It has to be run again on the final netlist.
+- RTL freeze is not declared: this session changed the frame buffer for routing, and routing may
+  call for more.
 - The B0 stepping: the ECO stage has run only on run 14's tree database, without detailed
   routing, where the readout enable gates cost 0.015 ns of WNS on placement parasitics
   (runs/r14_b0_eco_trial.rst). Its routing, antenna repair and GDS, and B0's whole sign-off run,
   wait for the routed A0 database.
+- tests/unit/infra/run.sh fails three of its tests (framing, mode_change, axi_reset), as it did
+  before this session's changes; efec1's lint stops on an unused-bits warning in the row
+  corrector.
