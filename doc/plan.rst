@@ -279,12 +279,14 @@ Floorplan
 ---------
 
 The block is one flat level on a fixed outline of 3,240 x 2,160 um (3:2), the die area that the
-specification sets. Standard cells fill 44.6% of the core less the macros with their channels and
-the keep-out (commit 417255f, run 14); the floorplan script reports that figure.
+specification sets. Standard cells fill 48.6% of the core less the macros with their channels and
+the keep-out (commit 7e32af9, run 18); the floorplan script reports that figure. With 60 um
+channels it was 44.8% (run 16), and the wider channels below take the difference.
 
 - The nine frame-buffer SRAMs form a 3 x 3 stack against the core's south and east edges, with
-  60 um channels between macros and 40 um on the outside, because every SRAM edge carries pins
-  (review finding R2). The rows alternate orientation (R0, MX, R0). Port 1's read pins of rows 0
+  100 um channels between its rows, 80 um between its columns and 40 um on the outside, because
+  every SRAM edge carries pins (review finding R2). At 60 um between macros, global routing of
+  run 16 sent wires across the macros, where it counted most of its overflow. The rows alternate orientation (R0, MX, R0). Port 1's read pins of rows 0
   and 1 face the lower inner channel, port 0's write pins of rows 1 and 2 the upper inner
   channel, row 0's write pins the south channel and row 2's read pins the channel above the stack.
   Each macro's top edge sits 0.8 um above a multiple of 6.9 um, which routed on this kit. Soft
@@ -293,7 +295,7 @@ the keep-out (commit 417255f, run 14); the floorplan script reports that figure.
   registers) is held beside that pin through global placement. Left free, the placer put a third
   of them in the channel on the far side of their macro (run 14).
 - The list RAM sits in the north band beside the keep-out, between the solvers and the readout.
-- The keep-out, about 8% of the outline at the north-east corner (795 x 691 um), has no rows,
+- The keep-out, about 8% of the outline at the north-east corner (895 x 622 um), has no rows,
   cells, pins or wires below met5.
 - The syndrome units fill the west strip next to the line pins, since all three read every line
   word. The solvers, locators and stage-one search fill the north band, between the syndrome

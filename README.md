@@ -39,8 +39,8 @@ and the whole sign-off run are open (runs 14 to 16). The figures below name the 
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
-| Starting utilization | 45% | 44.8% at the floorplan (run 16) | met |
-| Keep-out | about 8%, north-east, nothing below met5 | 795 x 691 um, 7.85%, empty after global placement (run 16) | met at placement |
+| Starting utilization | 45% | 48.6% at the floorplan with 100 and 80 um channels in the stack (run 18); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
+| Keep-out | about 8%, north-east, nothing below met5 | 895 x 622 um, 7.95% (run 18); empty after global placement (run 16) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.06%, farthest point 95.7 um (run 16) | met at placement |
 | Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.037 ns after placement, +0.007 ns after the tree (run 16) | open: routing |
