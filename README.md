@@ -33,9 +33,9 @@ and the whole sign-off run are open (runs 14 to 16). The figures below name the 
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, commit 0c9ff83) | met |
 | GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, commit 0c9ff83) | met |
 | EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, commit 0c9ff83) | met |
-| Bench runs | all pass | 12 of 12 (commit 0c9ff83) | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (run 13) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (run 13) | met |
+| Bench runs | all pass | 12 of 12 (CI rehearsal, commit e28e67e) | met |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (CI rehearsal, commit e28e67e) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (CI rehearsal, commit e28e67e) | met |
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
@@ -88,8 +88,8 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases. It took about 23 minutes at commit cbb9c34 (clean clone, empty
-HOME), before the base-layer cases were added.
+base-layer comparison's cases. It passed in 26 minutes at commit e28e67e (clean clone, empty
+HOME, with two global routes running beside it).
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
