@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is at the slow corner (ss, 1.60 V, 100 C) with 360 ps
 of setup uncertainty; hold at the fast corner. Slack is that of the last stage that reported
-timing, which for runs 10 to 16 is the clock tree on placement parasitics. Overflow is global
+timing, which for runs 10 to 18 is the clock tree on placement parasitics. Overflow is global
 routing's total in tracks. A dash is a figure the run did not reach.
 
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
@@ -26,4 +26,6 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 14 B0  22cf233   B0 ECO on run 14's tree       -0.097    -0.191     +0.039     --         --        --          r14_b0_eco_trial.rst
 15     c1d6132   global placement (stopped)    --        --         --         --         --        --          r14_stack_crossings.rst
 16     0c9ff83   clock tree, global route      +0.007    0          +0.076     68,532     --        --          r14_stack_crossings.rst
+17     d554c46   global route                  -0.000    -0.000     +0.077     64,891     --        --          r17_channels.rst
+18     7e32af9   global route                  -0.004    -0.004     +0.066     58,981     --        --          r17_channels.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -10,11 +10,11 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM in the north band, the keep-out at the north-east corner, and the routing congestion over the logic](runs/r14_congestion.png)
+![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM in the north band, the keep-out at the north-east corner, and the routing congestion over the logic](runs/r18_congestion.png)
 
-*Routing congestion after global routing of commit 5655970 (run 14): the west strip and most of
-the north band are over their met1 to met4 resources, and wires that cross the SRAM stack show as
-overflow over the macros.*
+*Routing congestion after global routing of commit 7e32af9 (run 18): the west strip and the north
+band are over their met1 to met4 resources, and wires that cross the SRAM stack show as overflow
+over the macros.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers and
@@ -25,7 +25,7 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 The design is not signed off, and the RTL is not frozen. The full design has been built through
 the clock tree and global routing with every unit of the plan, and meets setup and hold after the
 tree on placement parasitics (run 16). Global routing still overflows, so detailed routing, GDS
-and the whole sign-off run are open (runs 14 to 16). The figures below name the run in
+and the whole sign-off run are open (runs 14 to 18). The figures below name the run in
 [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
@@ -43,14 +43,14 @@ and the whole sign-off run are open (runs 14 to 16). The figures below name the 
 | Keep-out | about 8%, north-east, nothing below met5 | 895 x 622 um, 7.95% (run 18); empty after global placement (run 16) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.06%, farthest point 95.7 um (run 16) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.037 ns after placement, +0.007 ns after the tree (run 16) | open: routing |
-| Hold at ff | no violation | +0.076 ns after the tree, placement parasitics (run 16) | open: routing |
-| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.54 to 7.03 ns against a mean of 6.60 ns at ss (run 16) | met at the tree |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | +0.007 ns after the tree (run 16), -0.004 ns (run 18), placement parasitics | open: routing |
+| Hold at ff | no violation | +0.076 ns (run 16), +0.066 ns (run 18) after the tree, placement parasitics | open: routing |
+| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.50 to 7.40 ns against a mean of 6.70 ns at ss (run 18; run 16: 6.54 to 7.03 against 6.60) | open |
 | Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on run 12's tree netlist as a trial | open: final netlist |
 | RTL against netlist | sign-off's rtl check | 7 of 7 items on run 14's placed netlist as a trial | open: final netlist |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 16) | met at placement |
 | No unknown control output after reset | four-state simulation | none on the synthesized netlist (run 16) | met |
-| Signals on met1 to met4 | global route without overflow | 70,593 tracks over (run 14) | open: routing |
+| Signals on met1 to met4 | global route without overflow | 58,981 tracks over (run 18; run 12: 102,291) | open: routing |
 | Static IR drop | at most 3% per rail | not yet measured | open |
 | DRC, LVS, antennas | clean | not yet routed | open |
 | B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO stage with 22 and 10 spare gates passes equiv, rtl, frozen and structure on run 14's tree database, not yet run on a routed database | open |
@@ -121,11 +121,13 @@ judges B0.
 
 ## Open
 
-- Global routing still overflows: 68,532 tracks at the flow's layer adjustments and 43,062 at the
-  stock 0.2 (run 16), most of it, in the router's sampled report, over the SRAMs and the keep-out,
-  where the stack's channels could not take the wires. Run 17 (routability-driven global
-  placement) and run 18 (wider channels between the stack's rows and columns) are the next step
-  (runs/r14_stack_crossings.rst).
+- Global routing still overflows: 58,981 tracks at the flow's layer adjustments (run 18, after
+  routability-driven placement and wider channels in the stack; run 16: 68,532, and 43,062 at the
+  stock 0.2). In the router's sampled report three quarters lie over the SRAMs and the keep-out.
+  The wiring that repair, the tree and the hold buffers add to the logic regions is the larger
+  part of what is left (runs/r14_stack_crossings.rst, runs/r17_channels.rst).
+- The port registers' clock arrivals end 0.59 and 0.70 ns after core_clk's mean in runs 17 and 18
+  (0.44 ns in run 16), where 500 ps is allowed.
 - Then detailed routing, GDS, the hand-off views (`make handoff`, written and tried only on an
   unrouted database) and the whole sign-off run (`make signoff`), hold at the fast corner on
   extracted parasitics, IR drop, DRC, LVS and antennas.
