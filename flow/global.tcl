@@ -18,6 +18,49 @@ apply_dont_use
 # minutes at this size without finishing, so timing is left to the repair after placement. With
 # the stock density penalty the placer diverged near an overflow of 0.2, and a slower rise
 # converged.
+# Synthesis buffers
+# ABC buffers the fanout of its logic without knowing where the loads will lie: the synthesized
+# netlist of commit 0f22f64 held 7,666 buf_1 cells, and after global placement 1,683 of their nets
+# spanned 400 um or more, 1.5 m of the 2.7 m of half-perimeter in such nets. They are removed
+# before placement, and repair after placement buffers each net along its placed loads. Buffers
+# on a port's net stay, since removing them joins the tied-off outputs into one net; the B0 hook
+# nets keep their names.
+proc remove_synthesis_buffers {} {
+    set block [ord::get_db_block]
+    foreach hook {u_regs.status_hook_s2_uncorrectable u_regs.irq_hook_spare} {
+        if {[$block findNet $hook] eq "NULL"} {
+            error "hook net $hook not found"
+        }
+        set_dont_touch [get_nets $hook]
+    }
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set on_port 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+                set on_port 1
+            }
+        }
+        if {!$on_port} {
+            lappend names [$inst getName]
+        }
+    }
+    # remove_buffers with no instance removes every buffer, so an empty list is an error.
+    if {![llength $names]} {
+        error "no synthesis buffers found"
+    }
+    remove_buffers {*}$names
+    foreach hook {u_regs.status_hook_s2_uncorrectable u_regs.irq_hook_spare} {
+        unset_dont_touch [get_nets $hook]
+    }
+    puts "Synthesis buffers: [llength $names] removed"
+}
+remove_synthesis_buffers
+
 # Cells at the SRAM pins
 # Every cell on a net to one SRAM signal pin is held just outside that pin through global
 # placement. Left free, the placer put about a third of the capture registers and write-data
@@ -80,8 +123,11 @@ foreach cell $anchored {
     $cell setPlacementStatus PLACED
 }
 
-stitch_scan_chains
+# Spare groups go to their grid sites first, so that their scan flops are stitched where they
+# end up. Stitched at the placer's location and then moved to the grid, the 460 spare flops' scan
+# links averaged 890 um (commit 0f22f64).
 place_spare_groups
+stitch_scan_chains
 
 # Legal placement
 # The placer leaves some cells over the keep-out's edge, and the CI checks read this database.

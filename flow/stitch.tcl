@@ -36,9 +36,12 @@ proc clock_source {iterm} {
 
 # Sixteen chains. The axi_clk registers form the last chain alone, so no chain changes clock and
 # none needs a lockup latch. The core_clk registers are ordered along a serpentine of horizontal
-# bands across the die and cut into equal chains, so each chain stays in one neighbourhood.
+# bands across the die and cut into equal chains, so each chain stays in one neighbourhood. The
+# band sets the length of a scan link: in the global placement of commit 0f22f64, 120 um bands
+# gave 0.94 m of scan wire (a mean link of 37 um) and 30 um bands 0.46 m (18 um), the shortest
+# of the heights from 12 to 120 um.
 # Falling-edge registers go first in their chain.
-proc stitch_scan_chains {{chains 16} {band 120.0}} {
+proc stitch_scan_chains {{chains 16} {band 30.0}} {
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
     set core_flops {}
