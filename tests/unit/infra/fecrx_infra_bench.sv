@@ -5,6 +5,8 @@ module fecrx_infra_bench;
   import fecrx_pkg::*;
 
   localparam int CUT_TO_CLIENT_LOW = 4;
+  // A GFEC frame starting this many cycles or fewer after a whole EFEC frame's last word is dropped
+  localparam int DROP_WINDOW = LATENCY_EFEC - ROW_WORDS;
 
   typedef enum int {
     DELIVER,
@@ -678,18 +680,16 @@ module fecrx_infra_bench;
 
   // EFEC to GFEC inside and at the edge of the drop window, GFEC to EFEC back to back
   task automatic test_mode_change();
-    int window;
-    window = LATENCY_EFEC - LATENCY_GFEC;
     use_writeback = 1'b1;
     add_mode_frame(1'b1, FRAME_WORDS, DELIVER);
     add_mode_frame(1'b0, FRAME_WORDS, DROP);
     add_frame(1'b0, FRAME_WORDS, DELIVER);
     add_mode_frame(1'b1, FRAME_WORDS, DELIVER);
-    idle(window - 1);
+    idle(DROP_WINDOW - 1);
     add_mode_frame(1'b0, FRAME_WORDS, DROP);
     idle(300);
     add_mode_frame(1'b1, FRAME_WORDS, DELIVER);
-    idle(window);
+    idle(DROP_WINDOW);
     add_mode_frame(1'b0, FRAME_WORDS, DELIVER);
     add_mode_frame(1'b1, FRAME_WORDS, DELIVER);
     add_frame(1'b1, FRAME_WORDS, DELIVER);
