@@ -945,7 +945,7 @@ module fecrx_infra_bench;
     add_frame(1'b1, FRAME_WORDS, DELIVER);
     add_frame(1'b1, FRAME_WORDS, DELIVER);
     reset_cycle = frames[2].start + 500;
-    idle(LATENCY_EFEC - LATENCY_GFEC + 1);
+    idle(DROP_WINDOW + 1);
     add_frame(1'b0, FRAME_WORDS, DELIVER);
     add_frame(1'b0, FRAME_WORDS, DELIVER);
     build_expectation();
