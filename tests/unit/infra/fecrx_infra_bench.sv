@@ -659,7 +659,7 @@ module fecrx_infra_bench;
     idle(1);
     hunt_words(30);
     add_frame(1'b1, FRAME_WORDS, DELIVER);
-    idle(3000);
+    idle(DROP_WINDOW);
     add_mode_frame(1'b0, 1000, LOST);
     add_frame(1'b0, 3000, CUT_AFTER_OUTPUT);
     add_frame(1'b0, FRAME_WORDS, DELIVER);
