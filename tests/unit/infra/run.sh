@@ -40,15 +40,27 @@ done
 # The bench and the port assertion must each be seen to fail on a bad input
 for negative in inject_error port_assertion; do
   case $negative in
-    inject_error) arguments="+test=latency_gfec +inject_error" ;;
-    *) arguments="+test=$negative" ;;
+    inject_error)
+      arguments="+test=latency_gfec +inject_error"
+      expected="^ERROR cycle .*word 100\)"
+      ;;
+    *)
+      arguments="+test=$negative"
+      expected="Assertion failed in .*port0_one_use"
+      ;;
   esac
-  timeout 600 "$build/obj/fecrx_infra_bench" $arguments > "$build/negative_$negative.log" 2>&1
-  if grep -q "^PASS" "$build/negative_$negative.log"; then
+  log=$build/negative_$negative.log
+  timeout 600 "$build/obj/fecrx_infra_bench" $arguments > "$log" 2>&1
+  if grep -q "^PASS" "$log"; then
     echo "FAIL negative $negative passed"
     status=1
+  elif ! grep -q -E "$expected" "$log"; then
+    # Another failure, a crash or a timeout proves nothing about the check
+    echo "FAIL negative $negative: its own failure not seen"
+    grep -m3 -E "ERROR|Assertion" "$log"
+    status=1
   else
-    echo "PASS negative $negative: $(grep -m1 -E 'ERROR|Assertion' "$build/negative_$negative.log")"
+    echo "PASS negative $negative: $(grep -m1 -E "$expected" "$log")"
   fi
 done
 exit $status
