@@ -19,12 +19,14 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(PACKAGES) $(ROOT)/rtl/fecrx_bch_solver.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(PACKAGES) $(ROOT)/rtl/fecrx_bch_row_syndrome.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(PACKAGES) $(ROOT)/rtl/fecrx_bch_row_search.sv
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(PACKAGES) $(ROOT)/rtl/fecrx_bch_row_corrector.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM lint.vlt $(PACKAGES) $(ROOT)/rtl/fecrx_bch_row_corrector.sv
 
 $(BUILD)/solver/Vtb_efec1_solver: $(PACKAGES) $(ROOT)/rtl/fecrx_bch_solver.sv $(REFERENCE) tb_efec1_solver.sv
+	@mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_efec1_solver -Mdir $(BUILD)/solver $^ > $(BUILD)/solver.build.log 2>&1
 
 $(BUILD)/stream/Vtb_efec1: $(PACKAGES) $(UNITS) $(REFERENCE) tb_efec1.sv
+	@mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_efec1 -Mdir $(BUILD)/stream $^ > $(BUILD)/stream.build.log 2>&1
 
 solver: $(BUILD)/solver/Vtb_efec1_solver

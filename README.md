@@ -145,4 +145,3 @@ judges B0.
   routing, where the readout enable gates cost 0.015 ns of WNS on placement parasitics
   (runs/r14_b0_eco_trial.rst). Its routing, antenna repair and GDS, and B0's whole sign-off run,
   wait for the routed A0 database.
-- The efec1 unit bench's lint stops on an unused-bits warning in the row corrector.
