@@ -23,29 +23,33 @@ apply_dont_use
 # netlist of commit 0f22f64 held 7,666 buf_1 cells, and after global placement 1,683 of their nets
 # spanned 400 um or more, 1.5 m of the 2.7 m of half-perimeter in such nets. They are removed
 # before placement, and repair after placement buffers each net along its placed loads. Buffers
-# on a port's net stay, since removing them joins the tied-off outputs into one net; the B0 hook
-# nets keep their names.
+# on a port's net stay, since removing them joins the tied-off outputs into one net, and so do
+# those on the B0 hook nets: remove_buffers ignores a net's dont_touch, and the buffer that
+# drives irq_hook_spare from a tie cell is all that keeps that net.
 proc remove_synthesis_buffers {} {
     set block [ord::get_db_block]
-    foreach hook {u_regs.status_hook_s2_uncorrectable u_regs.irq_hook_spare} {
+    set hooks {u_regs.status_hook_s2_uncorrectable u_regs.irq_hook_spare}
+    foreach hook $hooks {
         if {[$block findNet $hook] eq "NULL"} {
             error "hook net $hook not found"
         }
-        set_dont_touch [get_nets $hook]
     }
     set names {}
     foreach inst [$block getInsts] {
         if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
             continue
         }
-        set on_port 0
+        set keep 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
-                set on_port 1
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]] || [$net getName] in $hooks} {
+                set keep 1
             }
         }
-        if {!$on_port} {
+        if {!$keep} {
             lappend names [$inst getName]
         }
     }
@@ -54,8 +58,10 @@ proc remove_synthesis_buffers {} {
         error "no synthesis buffers found"
     }
     remove_buffers {*}$names
-    foreach hook {u_regs.status_hook_s2_uncorrectable u_regs.irq_hook_spare} {
-        unset_dont_touch [get_nets $hook]
+    foreach hook $hooks {
+        if {[$block findNet $hook] eq "NULL"} {
+            error "hook net $hook lost with the synthesis buffers"
+        }
     }
     puts "Synthesis buffers: [llength $names] removed"
 }
