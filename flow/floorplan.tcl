@@ -174,18 +174,22 @@ set keepout_lly $stack_ury
 set keepout [list $keepout_llx $keepout_lly $die_width $die_height]
 
 # List RAM
-# North band, east of the die's centre, against the keep-out's channel. Its write pins face the
-# stack's row 2 read pins across one inner channel.
+# North band, east of the die's centre, against the keep-out's channel and the core's north edge,
+# mirrored so that its port 1 read pins face south. Set 60 um above the stack (run 19), it walled
+# off the north band from the top of the stack: the readout sat above and west of it, and its
+# wires to the frame buffer and the egress crossed the macro. Against the north edge it leaves a
+# band of about 220 um above the stack for the readout, between the list RAM's read pins and the
+# frame buffer's. Port 0 (writes and the GFEC readout's first read) faces the north channel.
 # place_macro moves a macro up to one met4 pitch to align its pins, hence the extra micron.
 set list_x [snap_down [expr {$keepout_llx - $channel_outer - $list_width - 1.0}] $core_llx $site_width]
-set list_y [aligned_bottom [expr {[lindex $row_y 2] + $macro_height + $channel_inner}] $list_height]
-if {$list_y + $list_height + $channel_outer > $core_ury} {
-    error "list RAM leaves less than $channel_outer um to the core's north edge"
+set list_y [aligned_bottom [expr {$core_ury - $channel_outer - $list_height - $tile_height}] $list_height]
+if {$list_y - $stack_ury < 4 * $channel_outer} {
+    error "list RAM leaves less than [expr {4 * $channel_outer}] um above the stack"
 }
 if {$list_x + $list_width / 2 < $die_width / 2} {
     error "list RAM is west of the die's centre"
 }
-place_aligned $list_macro R0 $list_x $list_y
+place_aligned $list_macro MX $list_x $list_y
 
 # Rows
 # Rows are cut around the macros by the tap step; here they end at the keep-out. A row whose top
@@ -259,14 +263,15 @@ odb::dbStringProperty_create $block fecrx_channels [list $channel_inner $channel
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 1 -halo_width_y 1
 
 # Pins
-# Line stream and core clock west, client stream east below the keep-out, AXI north west of the
-# keep-out, scan south. Nothing on the keep-out's two die edges.
+# Line stream and core clock west, client stream east just below the keep-out, next to the readout
+# and the egress, AXI north west of the keep-out, scan south. Nothing on the keep-out's two die
+# edges.
 set west_pins [concat core_clk core_rst_n [lmap p [get_ports line_*] {get_name $p}]]
 set east_pins [lmap p [get_ports client_*] {get_name $p}]
 set north_pins [concat [lmap p [get_ports s_axi_*] {get_name $p}] irq axi_clk axi_rst_n]
 set south_pins [lmap p [get_ports scan_*] {get_name $p}]
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_lly + 20}]-[expr {$stack_ury - 20}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$core_lly + 20}]-[expr {$keepout_lly - 20}]
+set_io_pin_constraint -pin_names $east_pins -region right:[expr {$keepout_lly - 300}]-[expr {$keepout_lly - 20}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$core_llx + 20}]-[expr {$keepout_llx - 20}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$stack_llx + 40}]-[expr {$stack_urx - 40}]
 exclude_io_pin_region -region top:$keepout_llx-$die_width
@@ -280,12 +285,11 @@ global_connect
 
 # Utilization at the floorplan
 # Standard-cell area over the core less the macros with their channels and the keep-out: the
-# stack's box, the list RAM's box widened by its channels above the stack's box, and the
-# keep-out's part of the core.
+# stack's box, the list RAM's box widened by its channels, and the keep-out's part of the core.
 set list_box [$list_macro getBBox]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 set stack_area [expr {($stack_urx - $stack_llx) * ($stack_ury - $core_lly)}]
-set list_area [expr {($list_width + 2 * $channel_outer) * ([$list_box yMax] / double($microns) + $channel_outer - $stack_ury)}]
+set list_area [expr {($list_width + 2 * $channel_outer) * ($core_ury - [$list_box yMin] / double($microns) + $channel_outer)}]
 set keepout_area [expr {($core_urx - $keepout_llx) * ($core_ury - $keepout_lly)}]
 set placeable [expr {$core_area - $stack_area - $list_area - $keepout_area}]
 odb::dbDoubleProperty_create $block fecrx_floorplan_cell_area $cell_area
