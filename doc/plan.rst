@@ -279,8 +279,8 @@ Floorplan
 ---------
 
 The block is one flat level on a fixed outline of 3,240 x 2,160 um (3:2), the die area that the
-specification sets. Standard cells fill 48.6% of the core less the macros with their channels and
-the keep-out (commit 7e32af9, run 18); the floorplan script reports that figure. With 60 um
+specification sets. Standard cells fill 48.8% of the core less the macros with their channels and
+the keep-out (commit a7f59a1, run 22); the floorplan script reports that figure. With 60 um
 channels it was 44.8% (run 16), and the wider channels below take the difference.
 
 - The nine frame-buffer SRAMs form a 3 x 3 stack against the core's south and east edges, with
@@ -294,7 +294,11 @@ channels it was 44.8% (run 16), and the wider channels below take the difference
 - Each cell on a net to one SRAM signal pin (capture registers, write-data muxes, address
   registers) is held beside that pin through global placement. Left free, the placer put a third
   of them in the channel on the far side of their macro (run 14).
-- The list RAM sits in the north band beside the keep-out, between the solvers and the readout.
+- The list RAM sits in the north band against the core's north edge and the keep-out's channel,
+  mirrored, so that port 1's read pins face south. Set 60 um above the stack (up to run 20), it
+  cut the north band off from the top of the stack, and the readout's wires to the frame buffer
+  and the egress crossed it. Against the north edge it leaves a band of about 170 um above the
+  stack for the readout and the stage-two search.
 - The keep-out, about 8% of the outline at the north-east corner (895 x 622 um), has no rows,
   cells, pins or wires below met5.
 - The syndrome units fill the west strip next to the line pins, since all three read every line
@@ -302,8 +306,9 @@ channels it was 44.8% (run 16), and the wider channels below take the difference
   hand-offs at the west and the list RAM. The readout XOR sits beside the list RAM, whose two
   read ports feed it four list entries a cycle in a burst, and the egress follows it at the top of
   the stack toward the client pins.
-- Pins: line and clock ports west, client east below the keep-out (the client port buffers sit in
-  the stack's east channel), AXI north west of the keep-out, scan south.
+- Pins: line and clock ports west, client east in the 280 um just below the keep-out, nearest
+  the readout and the egress (the client port buffers sit in the stack's east channel), AXI north
+  west of the keep-out, scan south.
 - Signals use met1 to met4. The grid is met1 rails, met4 straps between the macros and met5
   straps across the block, with macro grids to the SRAMs' met4 supply pins.
 

@@ -28,4 +28,9 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 16     0c9ff83   clock tree, global route      +0.007    0          +0.076     68,532     --        --          r14_stack_crossings.rst
 17     d554c46   global route                  -0.000    -0.000     +0.077     64,891     --        --          r17_channels.rst
 18     7e32af9   global route                  -0.004    -0.004     +0.066     58,981     --        --          r17_channels.rst
+19     0f22f64   clock tree (global route      -0.004    -0.004     +0.066     --         --        --          r19_wire_length.rst
+                 stopped)
+20     667596f   global route                  -0.749    -1.461     +0.070     23,355     --        --          r19_wire_length.rst
+21     a2a42d4   placement (stopped)           --        --         --         --         --        --          r19_wire_length.rst
+22     a7f59a1   global route                  -0.380    -7.822     +0.074     20,418     --        --          r19_wire_length.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

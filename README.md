@@ -10,11 +10,11 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM in the north band, the keep-out at the north-east corner, and the routing congestion over the logic](runs/r18_congestion.png)
+![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner, and the routing congestion](runs/r22_congestion.png)
 
-*Routing congestion after global routing of commit 7e32af9 (run 18): the west strip and the north
-band are over their met1 to met4 resources, and wires that cross the SRAM stack show as overflow
-over the macros.*
+*Routing congestion after global routing of commit a7f59a1 (run 22): the logic regions use about
+two thirds of met1 and met2, and the overflow left lies where wires cross the SRAMs, the list RAM
+and the keep-out.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers and
@@ -23,10 +23,10 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 ## Status
 
 The design is not signed off, and the RTL is not frozen. The full design has been built through
-the clock tree and global routing with every unit of the plan, and meets setup and hold after the
-tree on placement parasitics (run 16). Global routing still overflows, so detailed routing, GDS
-and the whole sign-off run are open (runs 14 to 18). The figures below name the run in
-[runs/](runs/README.rst) and the commit that gave them.
+the clock tree and global routing with every unit of the plan. Global routing still overflows
+(20,418 tracks in run 22, down from 58,981 in run 18), and setup is missed after the tree and on
+global-route parasitics, so detailed routing, GDS and the whole sign-off run are open (runs 14 to
+22). The figures below name the run in [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -39,18 +39,18 @@ and the whole sign-off run are open (runs 14 to 18). The figures below name the 
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
-| Starting utilization | 45% | 48.6% at the floorplan with 100 and 80 um channels in the stack (run 18); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
+| Starting utilization | 45% | 48.8% at the floorplan with 100 and 80 um channels in the stack (run 22); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
 | Keep-out | about 8%, north-east, nothing below met5 | 895 x 622 um, 7.95% (run 18); empty after global placement (run 16) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.06%, farthest point 95.7 um (run 16) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | +0.007 ns after the tree (run 16), -0.004 ns (run 18), placement parasitics | open: routing |
-| Hold at ff | no violation | +0.076 ns (run 16), +0.066 ns (run 18) after the tree, placement parasitics | open: routing |
-| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.50 to 7.40 ns against a mean of 6.70 ns at ss (run 18; run 16: 6.54 to 7.03 against 6.60) | open |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.380 ns after the tree on placement parasitics, -8.449 ns before repair on global-route parasitics (run 22); +0.007 ns after the tree (run 16) | open |
+| Hold at ff | no violation | +0.074 ns after the tree, placement parasitics (run 22) | open: routing |
+| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.55 to 7.60 ns against a mean of 6.74 ns at ss, registers 6.23 to 7.78 ns (run 22) | open |
 | Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on run 12's tree netlist as a trial | open: final netlist |
 | RTL against netlist | sign-off's rtl check | 7 of 7 items on run 14's placed netlist as a trial | open: final netlist |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 16) | met at placement |
 | No unknown control output after reset | four-state simulation | none on the synthesized netlist (run 16) | met |
-| Signals on met1 to met4 | global route without overflow | 58,981 tracks over (run 18; run 12: 102,291) | open: routing |
+| Signals on met1 to met4 | global route without overflow | 20,418 tracks over, 10.9 m of wire (run 22; run 18: 58,981 and 14.9 m) | open: routing |
 | Static IR drop | at most 3% per rail | not yet measured | open |
 | DRC, LVS, antennas | clean | not yet routed | open |
 | B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO stage with 22 and 10 spare gates passes equiv, rtl, frozen and structure on run 14's tree database, not yet run on a routed database | open |
@@ -121,18 +121,24 @@ judges B0.
 
 ## Open
 
-- Global routing still overflows: 58,981 tracks at the flow's layer adjustments (run 18, after
-  routability-driven placement and wider channels in the stack; run 16: 68,532, and 43,062 at the
-  stock 0.2). In the router's sampled report three quarters lie over the SRAMs and the keep-out.
-  The wiring that repair, the tree and the hold buffers add to the logic regions is the larger
-  part of what is left (runs/r14_stack_crossings.rst, runs/r17_channels.rst).
-- The port registers' clock arrivals end 0.59 and 0.70 ns after core_clk's mean in runs 17 and 18
-  (0.44 ns in run 16), where 500 ps is allowed.
+- Global routing still overflows: 20,418 tracks at the flow's layer adjustments (run 22; run 18:
+  58,981). Removing ABC's fanout buffers before placement and shorter scan links cut the wire from
+  14.9 to 10.9 m, and the logic regions now hold under 4% of the overflow. The rest are a few
+  hundred nets that cross the SRAMs, the list RAM and the keep-out, most of them between cells in
+  the stack's channels (repair buffers on long wires, broadcasts to all nine macros, logic of
+  other units) and cells outside it (runs/r19_wire_length.rst).
+- The core_clk tree spreads its registers' arrivals over 1.56 ns at the slow corner (6.23 to
+  7.78 ns, run 22), later in the stack's east half than in the west strip, and its port registers
+  end 0.86 ns after the mean, where 500 ps is allowed. Run 20's worst path after the tree
+  (-0.749 ns) came from 1.46 ns of that skew.
+- Setup on global-route parasitics: the global-route stage's repair starts at -8.449 ns (run 22)
+  where placement parasitics give -0.380 ns. Its cause is not yet traced.
 - Then detailed routing, GDS, the hand-off views (`make handoff`, written and tried only on an
   unrouted database) and the whole sign-off run (`make signoff`), hold at the fast corner on
   extracted parasitics, IR drop, DRC, LVS and antennas.
-- Of 3,769 hold buffers after the tree, 2,842 sit ahead of a scan input: chains are stitched by
-  place before the tree, and adjacent flops on different branches differ in arrival (run 16).
+- Of 3,978 hold buffers after the tree of run 20, at least 2,941 sit ahead of a scan input,
+  although the chains now link neighbours 19 um apart on average: adjacent flops on different
+  branches of the tree differ in arrival.
 - Gated clock branches that end up to 0.38 ns after the free registers (design review D9). After
   the tree of run 16 the worst path before repair is still a clock gate's enable (-0.989 ns);
   repair brings the design to +0.007 ns.
