@@ -121,6 +121,26 @@ in run 20 and -8.449 ns in run 22, against -0.749 and -0.380 ns on placement par
 stage was stopped after more than an hour of repair. The runs before 20 were stopped after their
 congestion reports, so no figure on global-route parasitics exists for them.
 
+Other routers and settings
+--------------------------
+
+The router's CUGR mode (global_route -use_cugr) routed run 22's tree in 55 s, and reported
+59,956 of 109,407 nets with overflow ("Total wire overflow: 105374", its own measure, in which the
+flow's layer adjustments are not applied). It was not pursued.
+
+A probe of run 22's tree with lower adjustments on met1 and met2 (0.30 and 0.25 in place of 0.45
+and 0.35, met3 and met4 at 0.10, 30 extra iterations) left 12,176 tracks::
+
+    met1            663301        400534           60.38%             4 /  2 / 4591
+    met2            709038        393323           55.47%             1 /  6 / 6143
+    met3            644500        235058           36.47%             4 /  1 / 905
+    met4            407886         89616           21.97%             1 /  4 / 537
+    Total          2424725       1118531           46.13%            10 / 13 / 12176
+
+The adjustments reserve met1 and met2 for the detailed router's access to cell pins, which the
+logic regions still need, and the overflow that remains is still over the macros, so the flow
+keeps 0.45 and 0.35 until the crossings are cut.
+
 Not done
 --------
 

@@ -33,16 +33,16 @@ global-route parasitics, so detailed routing, GDS and the whole sign-off run are
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, commit 0c9ff83) | met |
 | GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, commit 0c9ff83) | met |
 | EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, commit 0c9ff83) | met |
-| Bench runs | all pass | 12 of 12 (CI rehearsal, commit e28e67e) | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (CI rehearsal, commit e28e67e) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (CI rehearsal, commit e28e67e) | met |
+| Bench runs | all pass | 12 of 12 (CI rehearsal, commit 61373a0) | met |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (CI rehearsal, commit 61373a0) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (CI rehearsal, commit 61373a0) | met |
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
 | Starting utilization | 45% | 48.8% at the floorplan with 100 and 80 um channels in the stack (run 22); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
 | Keep-out | about 8%, north-east, nothing below met5 | 895 x 622 um, 7.95% (run 18); empty after global placement (run 16) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
-| Spare groups | about 2%, within 100 um | 230 groups, 2.06%, farthest point 95.7 um (run 16) | met at placement |
+| Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances once the synthesis buffers are gone, farthest point 95.5 um (CI rehearsal, commit 61373a0) | met at placement |
 | Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.380 ns after the tree on placement parasitics, -8.449 ns before repair on global-route parasitics (run 22); +0.007 ns after the tree (run 16) | open |
 | Hold at ff | no violation | +0.074 ns after the tree, placement parasitics (run 22) | open: routing |
 | Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.55 to 7.60 ns against a mean of 6.74 ns at ss, registers 6.23 to 7.78 ns (run 22) | open |
@@ -88,8 +88,8 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases. It passed in 26 minutes at commit e28e67e (clean clone, empty
-HOME, with two global routes running beside it).
+base-layer comparison's cases. It passed in 43 minutes at commit 61373a0 (clean clone, empty
+HOME, with global routes and probes running beside it).
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
