@@ -117,9 +117,14 @@ from 0.763 to 0.942 ns, since the earliest registers sit behind clock gates or o
 also feed other branches. It did not enter the flow.
 
 The global-route stage repairs timing on global-route parasitics. Its first line was -7.848 ns
-in run 20 and -8.449 ns in run 22, against -0.749 and -0.380 ns on placement parasitics. Run 20's
-stage was stopped after more than an hour of repair. The runs before 20 were stopped after their
-congestion reports, so no figure on global-route parasitics exists for them.
+in run 20 and -8.449 ns in run 22 (at rd_data[13], the frame buffer's readout select), against
+-0.749 and -0.380 ns on placement parasitics. Both stages were stopped after more than half an
+hour of repair. A probe that routed run 22's tree with the same adjustments but only five
+congestion iterations, then timed it on global-route parasitics, gave -0.91 ns, on the row
+corrector's path with the skew above. So the thirty iterations of the stage send some nets of
+the readout select on long detours round the macros, which cost seven nanoseconds. The runs
+before 20 were stopped after their congestion reports, so no figure on global-route parasitics
+exists for them.
 
 Other routers and settings
 --------------------------

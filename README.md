@@ -131,8 +131,10 @@ judges B0.
   7.78 ns, run 22), later in the stack's east half than in the west strip, and its port registers
   end 0.86 ns after the mean, where 500 ps is allowed. Run 20's worst path after the tree
   (-0.749 ns) came from 1.46 ns of that skew.
-- Setup on global-route parasitics: the global-route stage's repair starts at -8.449 ns (run 22)
-  where placement parasitics give -0.380 ns. Its cause is not yet traced.
+- Setup on global-route parasitics: the global-route stage's repair starts at -8.449 ns (run 22,
+  at the readout select) where placement parasitics give -0.380 ns. Routed with five congestion
+  iterations instead of thirty, the same tree times at -0.91 ns, so the later iterations detour
+  nets of the readout select round the macros.
 - Then detailed routing, GDS, the hand-off views (`make handoff`, written and tried only on an
   unrouted database) and the whole sign-off run (`make signoff`), hold at the fast corner on
   extracted parasitics, IR drop, DRC, LVS and antennas.
