@@ -31,6 +31,6 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 19     0f22f64   clock tree (global route      -0.004    -0.004     +0.066     --         --        --          r19_wire_length.rst
                  stopped)
 20     667596f   global route                  -0.749    -1.461     +0.070     23,355     --        --          r19_wire_length.rst
-21     a2a42d4   placement (stopped)           --        --         --         --         --        --          r19_wire_length.rst
+21     --        placement (stopped)           --        --         --         --         --        --          r19_wire_length.rst
 22     a7f59a1   global route                  -0.380    -7.822     +0.074     20,418     --        --          r19_wire_length.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

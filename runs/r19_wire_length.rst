@@ -66,9 +66,10 @@ macro at the same height). Commit a7f59a1 mirrors the list RAM and puts it again
 north edge, which leaves about 170 um of rows between it and the stack's channel, and moves the
 client pins into the 280 um of the east edge just below the keep-out.
 
-Run 21 took that floorplan from run 20's synthesis and was stopped in placement, together with
-run 20's first tree, by a kill aimed at run 19's make that matched all three; run 20 was resumed
-from its placement. Run 22 is commit a7f59a1 (with ad585f2) from run 21's floorplan.
+Run 21 took that floorplan on top of commit 667596f, from run 20's synthesis, and was stopped in
+placement, together with run 20's first tree, by a kill aimed at run 19's make that matched all
+three; run 20 was resumed from its placement. Run 22 is commit a7f59a1 (which holds ad585f2) from
+run 21's floorplan.
 
 =================================  ==============  ==============
                                    Run 20          Run 22
