@@ -115,7 +115,12 @@ free registers in the stack's east half and at the east edge arrive 0.4 to 0.6 n
 the west strip. A trial that padded each free leaf toward the 90th percentile of the arrivals
 (1,204 delay cells on run 20's tree) left the spread at 1.792 ns and widened the port registers'
 from 0.763 to 0.942 ns, since the earliest registers sit behind clock gates or on buffers that
-also feed other branches. It did not enter the flow.
+also feed other branches. It did not enter the flow. A tree built on run 22's placement without the builder's clock-net
+repair (-repair_clock_nets) came out the same to the picosecond (-0.380 ns, 4,705 hold buffers,
+free registers' mean 6.690 ns), so that repair added nothing to the spread. The builder makes one
+tree for the 585 clock-gate copies, which it treats as macros and clusters four at a time over up
+to 1,366 um ("Macro sinks will be clustered in groups of up to 4 and with maximum cluster diameter
+of 1366.2 um"), and another for the 11,125 registers on the ungated clock.
 
 The global-route stage repairs timing on global-route parasitics. Its first line was -7.848 ns
 in run 20 and -8.449 ns in run 22 (at rd_data[13], the frame buffer's readout select), against
