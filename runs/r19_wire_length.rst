@@ -128,9 +128,18 @@ in run 20 and -8.449 ns in run 22 (at rd_data[13], the frame buffer's readout se
 hour of repair. A probe that routed run 22's tree with the same adjustments but only five
 congestion iterations, then timed it on global-route parasitics, gave -0.91 ns, on the row
 corrector's path with the skew above. So the thirty iterations of the stage send some nets of
-the readout select on long detours round the macros, which cost seven nanoseconds. The runs
-before 20 were stopped after their congestion reports, so no figure on global-route parasitics
-exists for them.
+the readout select on long detours round the macros, which cost seven nanoseconds. The worst
+path of the thirty-iteration route, from the same probe with ``-critical_nets_percentage 10``
+(which changed neither the route nor its overflow of 20,418 tracks), shows one such net: a
+capture register of macro 8 drives 1.59 pF into one input of the select::
+
+     2    1.592    0.996    1.306    9.092 v u_frame_buffer.capture[8][13]$_DFFE_PP_/Q (sky130_fd_sc_hd__sdfxtp_4)
+     1    0.008    2.212   10.889   19.981 ^ _097125_/Y (sky130_fd_sc_hd__a222oi_1)
+     ...
+                                    -8.449   slack (VIOLATED)
+
+The runs before 20 were stopped after their congestion reports, so no figure on global-route
+parasitics exists for them.
 
 Other routers and settings
 --------------------------

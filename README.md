@@ -133,8 +133,9 @@ judges B0.
   (-0.749 ns) came from 1.46 ns of that skew.
 - Setup on global-route parasitics: the global-route stage's repair starts at -8.449 ns (run 22,
   at the readout select) where placement parasitics give -0.380 ns. Routed with five congestion
-  iterations instead of thirty, the same tree times at -0.91 ns, so the later iterations detour
-  nets of the readout select round the macros.
+  iterations instead of thirty, the same tree times at -0.91 ns: the later iterations detour a
+  few nets of the readout select round the macros (one capture register of macro 8 drives
+  1.59 pF).
 - Then detailed routing, GDS, the hand-off views (`make handoff`, written and tried only on an
   unrouted database) and the whole sign-off run (`make signoff`), hold at the fast corner on
   extracted parasitics, IR drop, DRC, LVS and antennas.
