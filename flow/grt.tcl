@@ -1,4 +1,4 @@
-# Global routing, repair on routed estimates, antenna repair
+# Global routing and antenna repair
 
 source flow/setup.tcl
 source flow/reports.tcl
@@ -9,10 +9,13 @@ free_test_inputs
 apply_dont_use
 
 # Layer adjustments
-# met1 is mostly taken by the cells' pins and rails, and met4 by the grid's straps. Reserving more
-# of the lower layers here leaves the detailed router room to finish, at a small cost in wire length.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# met1 is mostly taken by the cells' pins and rails, and met4 by the grid's straps, so part of each
+# is reserved for the detailed router. At 0.45 and 0.35 on met1 and met2, run 22's tree left 20,418
+# tracks of overflow; at 0.30 and 0.25 a probe of the same tree left 12,176, with met1 and met2 at
+# 60% and 55% of what remained. Most of either figure lies over the macros, where no reserve helps,
+# so the lower reserve is taken.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
@@ -21,17 +24,13 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Routing Congestion} true} $build/congestion.png
 
-# Repair on global-route parasitics
-# Slew and capacitance were repaired at placement and after the tree. A repair_design here, on
-# global-route parasitics, had not finished its first pass over 126,299 nets after 74 minutes
-# (run 12), so only timing is repaired here; the routed ECO stage repairs on extracted parasitics.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 30
-global_route -start_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
+# No timing repair on global-route parasitics
+# The router's thirty congestion iterations send some nets round the macros: in run 22 a capture
+# register's net into the readout select grew to 1.59 pF, and repair here started at -8.449 ns
+# against -0.380 ns on placement parasitics, and had not finished after more than half an hour.
+# With five iterations the same tree timed at -0.91 ns. Repair on such estimates buffers detours
+# that detailed routing need not keep, so setup and hold are repaired once, on the routed and
+# extracted database (the ECO stage).
 
 # Antennas
 # The SRAM inputs carry a gate area in the run-time LEFs, so nets into them are repaired too.

@@ -6,13 +6,11 @@ load_stage grt
 set ::clock_tree_built 1
 read_constraints
 
-# Detailed routing is most of the flow's time, and runs while little else does, so it takes twelve
-# of the machine's fifteen cores.
-set_thread_count 12
 
 set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
 detailed_route {*}$route_arguments
+write_db $build/route_first.odb
 
 # Antennas after routing
 # Each repair needs another routing pass, so at most three are made.
