@@ -97,7 +97,6 @@ set site_width 0.46
 # client pins. The keep-out spans the north band's height at the east edge.
 # place_macro may move each column by up to a met4 pitch, hence 3 um of allowance.
 set west_strip_width [snap_down [expr {$core_urx - $stack_width - 3.0}] $core_llx $site_width]
-set keepout_width [expr {5.0 * round($keepout_share * $die_width * $die_height / ($die_height - $core_lly - $stack_height) / 5.0)}]
 
 # Frame buffer stack
 # Macro k holds the ring addresses k mod 9. It sits in row k div 3 from the south and column
@@ -167,10 +166,16 @@ if {$stack_urx > $core_urx} {
 }
 
 # Keep-out for the chip's process monitor
-# North-east corner, from the stack's top channel up to the die edge. It gets no rows, pins,
-# cells or wires below met5.
+# North-east corner, up to the die edge. It gets no rows, pins, cells or wires below met5. Its
+# bottom edge stands 80 um above the stack's top channel. Against that channel (run 22), the 40 um
+# between the top row of macros and the keep-out was the only way from the stack's north-east
+# corner, where the top row's captures, the egress and the client pins lie, to the rest of the
+# block, and global routing sent wires over the keep-out in 5,151 tracks of overflow. Its width
+# follows from its share of the outline.
+set keepout_clearance 80.0
+set keepout_lly [expr {$stack_ury + $keepout_clearance}]
+set keepout_width [expr {5.0 * round($keepout_share * $die_width * $die_height / ($die_height - $keepout_lly) / 5.0)}]
 set keepout_llx [expr {$die_width - $keepout_width}]
-set keepout_lly $stack_ury
 set keepout [list $keepout_llx $keepout_lly $die_width $die_height]
 
 # List RAM
@@ -248,7 +253,7 @@ foreach left [lrange $column_x 0 1] right [lrange $column_x 1 2] {
 set regions [dict create \
     west [list $core_llx $core_lly $stack_llx $stack_ury] \
     east [list $stack_urx $core_lly $core_urx $keepout_lly] \
-    north [list $core_llx $stack_ury $keepout_llx $core_ury] \
+    north [list $core_llx $stack_ury $core_urx $core_ury] \
     stack [list $stack_llx $core_lly $stack_urx $stack_ury]]
 dict for {name box} $regions {
     odb::dbStringProperty_create $block fecrx_region_$name $box

@@ -67,6 +67,66 @@ proc remove_synthesis_buffers {} {
 }
 remove_synthesis_buffers
 
+# Tie cells at their loads
+# Synthesis gives each constant one tie cell. In the scan netlist of commit a7f59a1 one tie-high
+# net reached the write masks of all ten SRAMs, the reset synchronizers and two registers, 1,526 x
+# 2,094 um, and one tie-low net the buffers of twenty constant outputs on three sides; in run 22's
+# global route those two crossed macros or the keep-out in 348 tiles. Every load instance gets a
+# tie cell of its own beside it. The spare groups' ties serve only their own group and stay.
+proc split_tie_nets {} {
+    global spare_pattern
+    set block [ord::get_db_block]
+    set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+    set added 0
+    set split 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $tie_master || [string match $spare_pattern [$inst getName]]} {
+            continue
+        }
+        foreach pin {HI LO} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            # Load instances in a fixed order; the first keeps the original tie cell.
+            set loads [dict create]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {$load ne $inst} {
+                    dict lappend loads [$load getName] $iterm
+                }
+            }
+            if {[llength [$net getBTerms]] || [dict size $loads] < 2} {
+                continue
+            }
+            incr split
+            foreach name [lrange [lsort [dict keys $loads]] 1 end] {
+                set iterms [dict get $loads $name]
+                set tie_name "tie_${added}"
+                set tie [odb::dbInst_create $block $tie_master $tie_name]
+                set tie_net [odb::dbNet_create $block "${tie_name}_$pin"]
+                [$tie findITerm $pin] connect $tie_net
+                lassign [[lindex $iterms 0] getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$block findInst $name] getLocation] x y
+                }
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                foreach iterm $iterms {
+                    $iterm disconnect
+                    $iterm connect $tie_net
+                }
+                incr added
+            }
+        }
+    }
+    if {!$split} {
+        error "no shared tie net found"
+    }
+    puts "Tie cells: $split nets split, $added tie cells added"
+}
+split_tie_nets
+
 # Cells at the SRAM pins
 # Every cell on a net to one SRAM signal pin is held just outside that pin through global
 # placement. Left free, the placer put about a third of the capture registers and write-data
@@ -98,15 +158,26 @@ foreach sram [$block getInsts] {
         if {$macro_pins != 1 || [llength $cells] > 4} {
             continue
         }
+        # A pin on a side edge is held at that side's nearer end, in the row channel beyond the
+        # corner. At the pin's own height the cells of port 0's address sat mid-way up each column
+        # channel, and the broadcasts to them (line_row, wb1_row, wb3_row) ran straight across the
+        # macros between them: 792 macro tiles in run 22's global route.
         lassign [$iterm getAvgXY] found x y
         if {$y - [$box yMin] < $edge_gap} {
             set y [expr {[$box yMin] - $edge_gap}]
         } elseif {[$box yMax] - $y < $edge_gap} {
             set y [expr {[$box yMax] + $edge_gap}]
-        } elseif {$x - [$box xMin] < $edge_gap} {
-            set x [expr {[$box xMin] - $edge_gap}]
         } else {
-            set x [expr {[$box xMax] + $edge_gap}]
+            if {$x - [$box xMin] < $edge_gap} {
+                set x [expr {[$box xMin] - $edge_gap}]
+            } else {
+                set x [expr {[$box xMax] + $edge_gap}]
+            }
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - $edge_gap}]
+            } else {
+                set y [expr {[$box yMax] + $edge_gap}]
+            }
         }
         foreach cell $cells {
             if {[$cell isFixed]} {
