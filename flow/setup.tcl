@@ -1,6 +1,7 @@
 # Libraries, corners and shared settings for every OpenROAD stage of fecrx
 
-set_thread_count 8
+# Eight threads, or FECRX_THREADS where two runs share the machine. Runs are recorded with it.
+set_thread_count [expr {[info exists ::env(FECRX_THREADS)] ? $::env(FECRX_THREADS) : 8}]
 
 set build build/flow
 set platform $::env(FLOW_HOME)/platforms/sky130hd
