@@ -293,14 +293,22 @@ channels it was 44.8% (run 16), and the wider channels below take the difference
   placement blockages keep the inner channels for the capture and write cells of their macros.
 - Each cell on a net to one SRAM signal pin (capture registers, write-data muxes, address
   registers) is held beside that pin through global placement. Left free, the placer put a third
-  of them in the channel on the far side of their macro (run 14).
+  of them in the channel on the far side of their macro (run 14). A pin on a macro's side edge
+  (port 0's and port 1's upper address bits, chip selects) has its cells held at that edge's
+  nearer end, in the row channel: at the pin's own height, port 0's address muxes sat half way
+  up the column channels and the broadcasts to them crossed the macros (run 22).
+- Every load of a constant gets a tie cell beside it. Synthesis gave the write masks of all ten
+  SRAMs one tie-high cell, whose net spanned 1,526 x 2,094 um (run 22).
 - The list RAM sits in the north band against the core's north edge and the keep-out's channel,
   mirrored, so that port 1's read pins face south. Set 60 um above the stack (up to run 20), it
   cut the north band off from the top of the stack, and the readout's wires to the frame buffer
   and the egress crossed it. Against the north edge it leaves a band of about 170 um above the
   stack for the readout and the stage-two search.
-- The keep-out, about 8% of the outline at the north-east corner (895 x 622 um), has no rows,
-  cells, pins or wires below met5.
+- The keep-out, about 8% of the outline at the north-east corner (1,035 x 542 um from run 25),
+  has no rows, cells, pins or wires below met5. Its bottom edge stands 80 um above the stack's
+  top channel: against that channel (up to run 24), the 40 um between the top row of macros and
+  the keep-out was the only way out of the stack's north-east corner, and global routing sent
+  wires over the keep-out.
 - The syndrome units fill the west strip next to the line pins, since all three read every line
   word. The solvers, locators and stage-one search fill the north band, between the syndrome
   hand-offs at the west and the list RAM. The readout XOR sits beside the list RAM, whose two

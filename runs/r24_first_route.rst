@@ -1,0 +1,95 @@
+Runs 24 to 26: crossings cut at the keep-out, the ties and the side pins; the first detailed route
+=================================================================================================
+
+Run 24: lower reserve on met1 and met2, no repair on global routes
+-----------------------------------------------------------------
+
+Commit b6595c9 (run 24's branch adds the route stage's iteration cap, 3120773) took run 22's
+tree and routed it globally with met1 and met2 reserves of 0.30 and 0.25 in place of 0.45 and
+0.35, and without the timing repair on global-route parasitics that had started at -8.449 ns
+on detoured nets in run 22::
+
+    met3            644500        236017           36.62%             6 /  2 / 863
+    met4            407886         89796           22.01%             1 /  3 / 386
+    Total          2424725       1119463           46.17%            11 / 13 / 12834
+    [INFO GRT-0018] Total wirelength: 10562775 um
+    [INFO GRT-0303] Global routing runtime = 00:26:35
+
+The overflow fell from 20,418 to 12,834 tracks, as the probe of run 22 had shown (12,176). By the
+router's report, 4,407 tracks lay over the keep-out, 3,285 over the list RAM, 3,122 over the
+frame-buffer SRAMs, 1,260 in the stack's channels and 538 in the north band.
+
+The stage then repaired antennas on the global routes::
+
+    [INFO GRT-0012] Found 1732 antenna violations.
+    [INFO GRT-0302] Inserted 1006 jumpers for 768 nets.
+    [INFO GRT-0015] Inserted 5173 diodes.
+    [INFO GRT-0009] rerouting 3803 nets.
+
+and was still routing those nets again 55 minutes later, in the first of five iterations, when
+run 24 was stopped. Commit c6364f9 leaves antennas to the route stage, which repairs them on the
+routed wires.
+
+Where the crossings came from
+-----------------------------
+
+A script over run 22's congestion report and tree database counted, for each net in a tile over
+a macro or the keep-out, the register or port that drives it through any buffers (16,657 net
+tiles in all). Unnamed logic made 28% of them, the frame buffer's capture registers 11%, the
+list RAM's write and read data registers about 25%, and port 0's address broadcasts (line_row,
+wb1_row, wb3_row) 4.8%. Three causes were plain from the nets' ends:
+
+- One tie-high cell drove the write masks of all ten SRAMs, the reset synchronizers and two
+  registers, a net of 1,526 x 2,094 um, and one tie-low cell the buffers of twenty constant
+  outputs; they crossed the macros or the keep-out in 348 tiles.
+- Port 0's upper address pins sit on each macro's west edge, 140 to 185 um from its port 0
+  corner. The muxes held beside them stood half way up the column channels, and the broadcasts
+  to the nine muxes ran straight across the macros between them (for example wb1_row[8], from a
+  buffer at x = 1,680 um to one at x = 2,429 um, both at y = 1,256 um, across macro 7).
+- The keep-out stood on the stack's 40 um top channel. The top row's captures, the egress and
+  the client pins lie in that corner, and their nets to the north band crossed the keep-out.
+
+Commit 059c208 gives every load of a constant a tie cell of its own (48 tie cells), holds the
+cells of side-edge pins at the edge's nearer end in the row channel, and raises the keep-out's
+bottom edge 80 um above the stack's top channel; the keep-out becomes 1,035 x 542 um (8.01%)
+and the list RAM moves 126 um west with it.
+
+Run 25
+------
+
+Run 25 is commit de0b632 (059c208 with the thread count taken from FECRX_THREADS; run 25 ran
+with 6) from synthesis.
+
+=================================  ==============  ==============
+                                   Run 22          Run 25
+=================================  ==============  ==============
+Floorplan utilization              48.8%           48.9%
+Placement WNS (ns)                 +0.049          +0.045
+West strip, north band, channels   48.9, 44.5,     48.3, 45.4,
+after placement                    16.1%           16.4%
+Tree WNS, TNS (ns)                 -0.380, -7.822  -0.251, -0.497
+Hold buffers                       4,705           4,357
+Port registers, latest after the   +0.860          +0.574
+mean, slow (ns)
+Registers' spread, slow (ns)       1.555           1.273
+Overflow, reserves 0.30 and 0.25   12,834 (run 24) 7,746
+Wire length                        10.56 m         10.11 m
+=================================  ==============  ==============
+
+Global route of run 25::
+
+    met1            662354        381158           57.55%             3 /  2 / 2894
+    met2            708942        378491           53.39%             1 /  5 / 4008
+    met3            644023        224192           34.81%             4 /  1 / 538
+    met4            407743         85920           21.07%             1 /  3 / 306
+    Total          2423062       1069761           44.15%             9 / 11 / 7746
+    [INFO GRT-0018] Total wirelength: 10106071 um
+
+Over the frame-buffer SRAMs the overflow fell from 3,122 to 646 tracks and over the keep-out from
+4,407 to 2,498; over the list RAM it stayed at 3,293. Of the 6,150 net tiles over a macro or the
+keep-out, the list RAM's port 0 read data (the registers efec_rda_data, which serve both
+clients) made 29%, its port 1 addresses 17% and its write data 8%. The mirrored list RAM faces
+port 0 toward the 40 um channel at the core's north edge: the write data come in from the west
+along it and the read data go back west to the readers, whose registers lie west of the macro
+(x = 1,524 to 2,036 um, y = 1,659 to 2,122 um, for the middle 80% of port 0's 552 loads in
+run 24).
