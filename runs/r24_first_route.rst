@@ -93,3 +93,28 @@ port 0 toward the 40 um channel at the core's north edge: the write data come in
 along it and the read data go back west to the readers, whose registers lie west of the macro
 (x = 1,524 to 2,036 um, y = 1,659 to 2,122 um, for the middle 80% of port 0's 552 loads in
 run 24).
+
+Run 26: the list RAM upright
+----------------------------
+
+Run 26 (branch r26, commit ca9a3f6 with the global-route and route-stage commits c6364f9 and
+dd2e980 of the main line, 4 threads up to the tree and 6 after) turned the list RAM upright (R0),
+so that port 0 faced the band above the stack and only port 1's read data the north channel.
+Its tree came out with a narrower spread (registers 6.791 to 7.716 ns, mean 7.157 ns; port
+registers up to 7.682 ns, 0.525 ns after the mean; -0.332 ns, 4,828 hold buffers), but global
+routing got worse::
+
+    met1            662551        397174           59.95%             5 /  2 / 2631
+    met2            708942        393474           55.50%             1 /  6 / 4785
+    met3            644022        230938           35.86%             5 /  1 / 864
+    met4            407743         88507           21.71%             1 /  3 / 498
+    Total          2423258       1110093           45.81%            12 / 12 / 8778
+    [INFO GRT-0018] Total wirelength: 10497508 um
+
+The readers of both ports followed port 0 into the band above the stack (the middle of port 0's
+552 loads moved from y = 1,907 to 1,643 um), port 1's read data now had to come round the macro
+from the north channel, and the overflow over the frame-buffer SRAMs rose from 646 to 2,176
+tracks as the band filled; over the list RAM it fell only from 3,293 to 2,488. The main line
+keeps the mirrored list RAM. Both ports of the list RAM have readers in the same logic, so the
+macro lies across their wires whichever way it faces; what is left to try is room on both sides
+of it, or the readers between the two ports' channels at its west edge.
