@@ -3,7 +3,8 @@ Runs
 
 One row a run that decided something. Slack is at the slow corner (ss, 1.60 V, 100 C) with 360 ps
 of setup uncertainty; hold at the fast corner. Slack is that of the last stage that reported
-timing, which for runs 10 to 18 is the clock tree on placement parasitics. Overflow is global
+timing, which for runs 10 to 26 is the clock tree on placement parasitics. Run 23 was the tree
+built on run 22's placement without the builder's clock-net repair (r19_wire_length.rst). Overflow is global
 routing's total in tracks. A dash is a figure the run did not reach.
 
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
@@ -33,4 +34,8 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 20     667596f   global route                  -0.749    -1.461     +0.070     23,355     --        --          r19_wire_length.rst
 21     --        placement (stopped)           --        --         --         --         --        --          r19_wire_length.rst
 22     a7f59a1   global route                  -0.380    -7.822     +0.074     20,418     --        --          r19_wire_length.rst
+24     3120773   global route, antennas        -0.380    -7.822     +0.074     12,834     --        --          r24_first_route.rst
+                 (stopped)
+25     de0b632   global route                  -0.251    -0.497     +0.040     7,746      --        --          r24_first_route.rst
+26     ca9a3f6   global route                  -0.332    -0.342     +0.062     8,778      --        --          r24_first_route.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
