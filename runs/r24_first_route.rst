@@ -118,3 +118,37 @@ tracks as the band filled; over the list RAM it fell only from 3,293 to 2,488. T
 keeps the mirrored list RAM. Both ports of the list RAM have readers in the same logic, so the
 macro lies across their wires whichever way it faces; what is left to try is room on both sides
 of it, or the readers between the two ports' channels at its west edge.
+
+Detailed routing of run 25
+--------------------------
+
+Run 25's tree went on through global routing again at commit c6364f9 (run 25's branch r25b,
+with the route stage's fix dd2e980; 8 threads), which gave the same 7,746 tracks, and then into
+detailed routing, capped at twenty iterations. On global-route parasitics before it, the slow
+corner read -6.042 ns (u_egress.frame_ones[17]), with clock network delays up to 11 ns against
+the 7.8 ns or less of the placement estimate, and hold -3.551 ns.
+
+The router's first three passes::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 75074 violations.
+        elapsed time = 00:23:29, memory = 8138.94 (MB).
+    [INFO DRT-0199]   Number of violations = 93191.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 43397.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 40202.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing        166      0      1      0      1      0      3      0
+    Metal Spacing        0   7956      0   1235      0   1167      0    427
+    Min Hole             0      8      0      0      0      0      0      0
+    Recheck              0      6      0      1      0      0      0      0
+    Short                0  22087      0   5074      4   1399      8    659
+
+At about 20 minutes a pass and 3,200 fewer violations in the third, the router would not have
+come near zero within its twenty passes, and the run was stopped in the fourth. Three quarters of
+what was left are shorts and spacing on met1, the layer whose reserve commit b6595c9 had lowered
+from 0.45 to 0.30 to cut the global router's count: global routing then plans more on met1 than
+the detailed router can place among the cells' pins. The stopped run wrote no violation report,
+so where on the die those shorts lie is not known. No routed database, GDS or sign-off run came
+of it.
