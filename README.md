@@ -10,11 +10,11 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner, and the routing congestion](runs/r22_congestion.png)
+![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner, and the routing congestion](runs/r25_congestion.png)
 
-*Routing congestion after global routing of commit a7f59a1 (run 22): the logic regions use about
-two thirds of met1 and met2, and the overflow left lies where wires cross the SRAMs, the list RAM
-and the keep-out.*
+*Routing congestion after global routing of commit de0b632 (run 25): the logic regions use a
+little over half of met1 and met2, and most of the overflow left lies over the list RAM and the
+keep-out beside it.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers and
@@ -24,9 +24,10 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 
 The design is not signed off, and the RTL is not frozen. The full design has been built through
 the clock tree and global routing with every unit of the plan. Global routing still overflows
-(20,418 tracks in run 22, down from 58,981 in run 18), and setup is missed after the tree and on
-global-route parasitics, so detailed routing, GDS and the whole sign-off run are open (runs 14 to
-22). The figures below name the run in [runs/](runs/README.rst) and the commit that gave them.
+(7,746 tracks in run 25, down from 58,981 in run 18), and a first detailed route of run 25 was
+stopped after three of its passes with 40,202 violations, three quarters of them on met1. GDS and
+the whole sign-off run are open (runs 14 to 26). The figures below name the run in
+[runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -39,20 +40,20 @@ global-route parasitics, so detailed routing, GDS and the whole sign-off run are
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
-| Starting utilization | 45% | 48.8% at the floorplan with 100 and 80 um channels in the stack (run 22); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
-| Keep-out | about 8%, north-east, nothing below met5 | 895 x 622 um, 7.95% (run 18); empty after global placement (run 16) | met at placement |
+| Starting utilization | 45% | 48.9% at the floorplan with 100 and 80 um channels in the stack (run 25); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
+| Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%, 80 um above the stack's top channel; empty after global placement (run 25) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances once the synthesis buffers are gone, farthest point 95.5 um (CI rehearsal, commit 61373a0) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.380 ns after the tree on placement parasitics, -8.449 ns before repair on global-route parasitics (run 22); +0.007 ns after the tree (run 16) | open |
-| Hold at ff | no violation | +0.074 ns after the tree, placement parasitics (run 22) | open: routing |
-| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.55 to 7.60 ns against a mean of 6.74 ns at ss, registers 6.23 to 7.78 ns (run 22) | open |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.251 ns after the tree on placement parasitics, -6.042 ns on global-route parasitics without repair (run 25); +0.007 ns after the tree (run 16) | open |
+| Hold at ff | no violation | +0.040 ns after the tree, placement parasitics (run 25) | open: routing |
+| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.72 to 7.43 ns against a mean of 6.86 ns at ss, registers 6.19 to 7.46 ns (run 25) | open |
 | Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on run 12's tree netlist as a trial | open: final netlist |
 | RTL against netlist | sign-off's rtl check | 7 of 7 items on run 14's placed netlist as a trial | open: final netlist |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 16) | met at placement |
 | No unknown control output after reset | four-state simulation | none on the synthesized netlist (run 16) | met |
-| Signals on met1 to met4 | global route without overflow | 20,418 tracks over, 10.9 m of wire (run 22; run 18: 58,981 and 14.9 m) | open: routing |
+| Signals on met1 to met4 | global route without overflow | 7,746 tracks over, 10.1 m of wire (run 25; run 18: 58,981 and 14.9 m) | open: routing |
 | Static IR drop | at most 3% per rail | not yet measured | open |
-| DRC, LVS, antennas | clean | not yet routed | open |
+| DRC, LVS, antennas | clean | detailed routing stopped after three passes at 40,202 violations (run 25); no GDS | open |
 | B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO stage with 22 and 10 spare gates passes equiv, rtl, frozen and structure on run 14's tree database, not yet run on a routed database | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
@@ -121,25 +122,30 @@ judges B0.
 
 ## Open
 
-- Global routing still overflows: 20,418 tracks at the flow's layer adjustments (run 22; run 18:
-  58,981). Removing ABC's fanout buffers before placement and shorter scan links cut the wire from
-  14.9 to 10.9 m, and the logic regions now hold under 4% of the overflow. The rest are a few
-  hundred nets that cross the SRAMs, the list RAM and the keep-out, most of them between cells in
-  the stack's channels (repair buffers on long wires, broadcasts to all nine macros, logic of
-  other units) and cells outside it (runs/r19_wire_length.rst).
-- The core_clk tree spreads its registers' arrivals over 1.56 ns at the slow corner (6.23 to
-  7.78 ns, run 22), later in the stack's east half than in the west strip, and its port registers
-  end 0.86 ns after the mean, where 500 ps is allowed. Run 20's worst path after the tree
-  (-0.749 ns) came from 1.46 ns of that skew.
-- Setup on global-route parasitics: the global-route stage's repair starts at -8.449 ns (run 22,
-  at the readout select) where placement parasitics give -0.380 ns. Routed with five congestion
-  iterations instead of thirty, the same tree times at -0.91 ns: the later iterations detour a
-  few nets of the readout select round the macros (one capture register of macro 8 drives
-  1.59 pF).
+- Global routing still overflows: 7,746 tracks at the flow's layer adjustments (run 25; run 22:
+  20,418 with the higher met1 and met2 reserve). A tie cell for each load, the side-edge pins'
+  cells at the macros' corners and 80 um between the stack and the keep-out took the overflow
+  over the frame-buffer SRAMs from 3,122 to 646 tracks. What is left lies over the list RAM
+  (3,293) and the keep-out beside it (2,498): both its ports' readers lie west of it, and its
+  40 um channels to the north edge and the keep-out are dead ends. Turned upright (run 26) it
+  routed worse, and turned R270 its supply ring could not be reached from the met5 straps
+  (runs/r24_first_route.rst).
+- Detailed routing of run 25 came down from 93,191 to 40,202 violations in three passes of about
+  20 minutes and was stopped: three quarters are met1 shorts and spacing, after the met1 reserve
+  of global routing was lowered from 0.45 to 0.30 (commit b6595c9). The reserve and the overflow
+  have to be taken down together.
+- The core_clk tree spreads its registers' arrivals over 1.27 ns at the slow corner (6.19 to
+  7.46 ns, run 25), and four client-data registers on one late leaf end 0.575 ns after the mean,
+  where 500 ps is allowed; the other port registers are within 0.2 ns. On global-route
+  parasitics the clock network delays reached 11 ns (run 25), against 7.8 ns or less on the
+  placement estimate.
+- Setup on global-route parasitics: -6.042 ns in run 25 at u_egress.frame_ones[17], with no
+  repair at that stage (it started at -8.449 ns in run 22 and had not finished after half an
+  hour); the flow repairs on the routed and extracted database instead.
 - Then detailed routing, GDS, the hand-off views (`make handoff`, written and tried only on an
   unrouted database) and the whole sign-off run (`make signoff`), hold at the fast corner on
   extracted parasitics, IR drop, DRC, LVS and antennas.
-- Of 3,978 hold buffers after the tree of run 20, at least 2,941 sit ahead of a scan input,
+- Of 3,978 hold buffers after the tree of run 20 (4,357 in run 25), at least 2,941 sit ahead of a scan input,
   although the chains now link neighbours 19 um apart on average: adjacent flops on different
   branches of the tree differ in arrival.
 - Gated clock branches that end up to 0.38 ns after the free registers (design review D9). After
@@ -148,8 +154,8 @@ judges B0.
 - The rtl check passed on run 14's placed netlist, but the B0 trial saw the A0 configuration's
   check fail on run 14's tree database (registers abort_word[1:0] and frame_solve_id[7] without a
   partner). It has to be run again on the final netlist.
-- RTL freeze is not declared: this session changed the frame buffer for routing, and routing may
-  call for more.
+- RTL freeze is not declared: the frame buffer was last changed for routing (commit 0c9ff83), and
+  routing may call for more.
 - The B0 stepping: the ECO stage has run only on run 14's tree database, without detailed
   routing, where the readout enable gates cost 0.015 ns of WNS on placement parasitics
   (runs/r14_b0_eco_trial.rst). Its routing, antenna repair and GDS, and B0's whole sign-off run,
