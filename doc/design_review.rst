@@ -17,7 +17,7 @@ R1       serious   EFEC, GFEC, EFEC: stage-one terms of an         Read-and-clea
                    unsolved frame stay in the update array and     mode; clear all at the first EFEC frame of a
                    flip good bits of the next EFEC frame           stretch and when a frame is cut after row 0
 R2       serious   SRAM edges and the list RAM had no room for     A channel on every macro edge (60 um inner,       CI floorplan check (channel widths);
-                   their pins                                      40 um outer), list RAM band 480 um                global route of run 22 overflows by 20,418 tracks, mostly over the macros (open)
+                   their pins                                      40 um outer), list RAM band 480 um                global route of run 25 overflows by 7,746 tracks, most over the list RAM (open)
 R3       moderate  GFEC list heads fall behind in a 16 x 8 burst   Two list words ahead per codeword, both ports     gfec_burst
                    and at a row change                             in a burst, next row fetched before readout
 R4       moderate  Stage one writes back bits of a four-error      Roots held until the row is searched; only        efec_lanes
@@ -32,7 +32,7 @@ R9       moderate  Broken frames flagged wrongly and their half    A frame with 
                    codewords solved                                lost, not delivered, its state discarded
 R10      moderate  No storage for valid and start over the delay   Client valid and start from frame records         broken_frames, mode_changes
 R11      moderate  Utilization counted the channels as placeable   Channels count as halo; per-region figures        per-region utilization (run 6);
-                                                                                                                     congestion maps of runs 12 to 22 (open)
+                                                                                                                     congestion maps of runs 12 to 26 (open)
 R12      moderate  Write-back wrote port 0 in the wrong cycle      Read and write port 0, at t + 1 and t + 3         unit bench port_assertion (assertions on)
 R13      moderate  The spare grid needs more than 2% of instances  About 110 groups; the share is stated             CI floorplan check (spare grid)
 C1       moderate  Two write-backs of one word overlap and the     A write-back waits while the same word is in      efec_lanes (bits 5 and 4 of word 100)
