@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is at the slow corner (ss, 1.60 V, 100 C) with 360 ps
 of setup uncertainty; hold at the fast corner. Slack is that of the last stage that reported
-timing, which for runs 10 to 26 is the clock tree on placement parasitics. Run 23 was the tree
+timing, which for runs 10 to 28 is the clock tree on placement parasitics. Run 23 was the tree
 built on run 22's placement without the builder's clock-net repair (r19_wire_length.rst). Overflow is global
 routing's total in tracks, DRC the detailed router's count of violations. A dash is a figure the run did not reach.
 
@@ -39,4 +39,5 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 25     de0b632   detailed route (stopped       -0.251    -0.497     +0.040     7,746      40,202    --          r24_first_route.rst
                  after 3 passes)
 26     ca9a3f6   global route                  -0.332    -0.342     +0.062     8,778      --        --          r24_first_route.rst
+28     1b9aa5b   clock tree                    -0.251    -0.497     +0.040     --         --        --          r24_first_route.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

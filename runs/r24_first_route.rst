@@ -152,3 +152,27 @@ from 0.45 to 0.30 to cut the global router's count: global routing then plans mo
 the detailed router can place among the cells' pins. The stopped run wrote no violation report,
 so where on the die those shorts lie is not known. No routed database, GDS or sign-off run came
 of it.
+
+Run 28: port registers on late leaves
+-------------------------------------
+
+On run 25's tree the port registers ended up to 0.575 ns after the registers' mean arrival at
+the slow corner, where 500 ps is allowed, and only four of them were that late: client_data[8],
+[9], [11] and [13], on one leaf together with row-corrector registers in the stack's east channel
+(7.432 ns). The tree builder ignores set_clock_latency on pins, so commit 8beed3c moves each port
+register that ends more than 0.35 ns after the mean to the nearest leaf whose registers arrive
+within 0.08 ns of the mean, before the tree stage's repair. Run 28 (branch r28, commit 1b9aa5b,
+the same change) rebuilt the tree from run 25's placement with 6 threads::
+
+    Clock: client_data[9]$_DFF_PN0_/CLK from 7.432 ns to leaf clknet_leaf_908_core_clk_regs, 83 um away
+    Clock: client_data[11]$_DFF_PN0_/CLK from 7.432 ns to leaf clknet_leaf_908_core_clk_regs, 87 um away
+    Clock: client_data[13]$_DFF_PN0_/CLK from 7.432 ns to leaf clknet_leaf_908_core_clk_regs, 71 um away
+    Clock: client_data[8]$_DFF_PN0_/CLK from 7.432 ns to leaf clknet_leaf_908_core_clk_regs, 105 um away
+    Clock: 4 port registers moved, mean arrival 6.856 ns
+      core_clk registers        slow   25068   6.187   6.858   7.460   1.273
+      core_clk port registers   slow      68   6.719   6.881   7.052   0.333
+
+The port registers now lie between 0.139 ns before and 0.195 ns after the mean. Setup after the
+stage's repair is unchanged (-0.251 ns, TNS -0.497 ns), hold +0.040 ns, with 4,356 hold buffers
+against 4,357. These figures are on placement estimates; on global-route parasitics run 25's
+clock network delays reached 11 ns, so the budget is judged again on the routed design.

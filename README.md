@@ -46,7 +46,7 @@ the whole sign-off run are open (runs 14 to 26). The figures below name the run 
 | Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances once the synthesis buffers are gone, farthest point 95.5 um (CI rehearsal, commit 61373a0) | met at placement |
 | Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.251 ns after the tree on placement parasitics, -6.042 ns on global-route parasitics without repair (run 25); +0.007 ns after the tree (run 16) | open |
 | Hold at ff | no violation | +0.040 ns after the tree, placement parasitics (run 25) | open: routing |
-| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.72 to 7.43 ns against a mean of 6.86 ns at ss, registers 6.19 to 7.46 ns (run 25) | open |
+| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.72 to 7.05 ns against a mean of 6.86 ns at ss, registers 6.19 to 7.46 ns, placement estimates (run 28, commit 1b9aa5b; 7.43 ns before late port registers were moved to other leaves, run 25) | met on placement estimates; open on the routed design |
 | Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on run 12's tree netlist as a trial | open: final netlist |
 | RTL against netlist | sign-off's rtl check | 7 of 7 items on run 14's placed netlist as a trial | open: final netlist |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 16) | met at placement |
@@ -135,10 +135,11 @@ judges B0.
   of global routing was lowered from 0.45 to 0.30 (commit b6595c9). The reserve and the overflow
   have to be taken down together.
 - The core_clk tree spreads its registers' arrivals over 1.27 ns at the slow corner (6.19 to
-  7.46 ns, run 25), and four client-data registers on one late leaf end 0.575 ns after the mean,
-  where 500 ps is allowed; the other port registers are within 0.2 ns. On global-route
-  parasitics the clock network delays reached 11 ns (run 25), against 7.8 ns or less on the
-  placement estimate.
+  7.46 ns, run 25). Four client-data registers on one late leaf ended 0.575 ns after the mean,
+  where 500 ps is allowed; the tree stage now moves such port registers to a leaf near the mean,
+  which left all within 0.195 ns of it (run 28). On global-route parasitics the clock network
+  delays reached 11 ns (run 25), against 7.8 ns or less on the placement estimate, so both
+  figures wait for the routed design.
 - Setup on global-route parasitics: -6.042 ns in run 25 at u_egress.frame_ones[17], with no
   repair at that stage (it started at -8.449 ns in run 22 and had not finished after half an
   hour); the flow repairs on the routed and extracted database instead.
