@@ -89,8 +89,8 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases. It passed in 43 minutes at commit 61373a0 (clean clone, empty
-HOME, with global routes and probes running beside it).
+base-layer comparison's cases. It passed in 34 minutes at commit ebbd7e7 (clean clone, empty
+HOME, with a placement run beside it).
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
@@ -107,7 +107,9 @@ The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make rou
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database (`HEATMAP="Placement Density"` adds that heat map to the picture).
 `make signoff` rebuilds the design to GDS, runs the whole sign-off and then the project's own
-checks. Detailed routing and the stages after it have not yet run on the full design.
+checks. Detailed routing has run on the full design only as far as three passes (run 25), and
+the stages after it not at all. Each OpenROAD stage uses eight threads, or FECRX_THREADS where two
+runs share the machine; the runs table's records say which.
 `make handoff` builds the hand-off views of A0 and B0 in build/handoff: GDS, abstract LEF,
 netlist, Liberty and SPEF at the slow, typical and fast corners (the kit's extraction rules for
 each, one session a corner) and the SDC of each mode. `make congestion-probe STAGE=name` routes a
