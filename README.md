@@ -43,7 +43,7 @@ the whole sign-off run are open (runs 14 to 26). The figures below name the run 
 | Starting utilization | 45% | 48.9% at the floorplan with 100 and 80 um channels in the stack (run 25); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%, 80 um above the stack's top channel; empty after global placement (run 25) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
-| Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances once the synthesis buffers are gone, farthest point 95.5 um (CI rehearsal, commit ebbd7e7) | met at placement |
+| Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances once the synthesis buffers are gone, farthest point 95.6 um (CI rehearsal, commit ebbd7e7) | met at placement |
 | Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.251 ns after the tree on placement parasitics, -6.042 ns on global-route parasitics without repair (run 25); +0.007 ns after the tree (run 16) | open |
 | Hold at ff | no violation | +0.040 ns after the tree, placement parasitics (run 25) | open: routing |
 | Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.72 to 7.05 ns against a mean of 6.86 ns at ss, registers 6.19 to 7.46 ns, placement estimates (run 28, commit 1b9aa5b; 7.43 ns before late port registers were moved to other leaves, run 25) | met on placement estimates; open on the routed design |
