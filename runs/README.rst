@@ -39,5 +39,6 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 25     de0b632   detailed route (stopped       -0.251    -0.497     +0.040     7,746      40,202    --          r24_first_route.rst
                  after 3 passes)
 26     ca9a3f6   global route                  -0.332    -0.342     +0.062     8,778      --        --          r24_first_route.rst
+27     2808e76   global route                  -0.156    -0.820     +0.074     10,406     --        --          r24_first_route.rst
 28     1b9aa5b   clock tree                    -0.251    -0.497     +0.040     --         --        --          r24_first_route.rst
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

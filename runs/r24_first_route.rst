@@ -176,3 +176,30 @@ The port registers now lie between 0.139 ns before and 0.195 ns after the mean. 
 stage's repair is unchanged (-0.251 ns, TNS -0.497 ns), hold +0.040 ns, with 4,356 hold buffers
 against 4,357. These figures are on placement estimates; on global-route parasitics run 25's
 clock network delays reached 11 ns, so the budget is judged again on the routed design.
+
+Run 27: the list RAM with 80 um channels
+----------------------------------------
+
+Run 27 (branch r27, commit 2808e76; 6 threads) kept the list RAM
+mirrored but gave it 80 um to the core's north edge and to the keep-out, which moved it 34 um
+down and 40 um west and left 132 um instead of 176 um between it and the stack's top channel. A
+first version of the branch turned it R270, so that port 0 would face its readers in the west:
+the macro's supply ring then has its met4 sides parallel to the met5 straps, no via joins them,
+and the power-grid stage stopped (PSM-0069, "Check connectivity failed on VPWR").
+
+Its tree: -0.156 ns, TNS -0.820 ns, 4,160 hold buffers, registers 6.340 to 7.667 ns (mean
+7.044 ns), port registers up to 7.368 ns. Global routing::
+
+    met1            662324        398312           60.14%             3 /  2 / 3117
+    met2            708885        399566           56.37%             1 /  5 / 5742
+    met3            644016        228947           35.55%             4 /  1 / 929
+    met4            407686         91876           22.54%             1 /  4 / 618
+    Total          2422911       1118701           46.17%             9 / 12 / 10406
+    [INFO GRT-0018] Total wirelength: 10625606 um
+
+Over the list RAM the overflow fell from 3,293 to 2,791 tracks and over the keep-out from 2,498
+to 2,009, but over the frame-buffer SRAMs it rose from 646 to 3,456, nearly all from unnamed
+logic. As in run 26, the band between the list RAM and the stack is where the readout and the
+readers' logic meet, and narrowing it sends their wires over the stack's top row. The main line
+keeps run 25's list RAM. Runs 26 and 27 say that the band's height matters more than either of
+the list RAM's own channels.
