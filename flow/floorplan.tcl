@@ -179,12 +179,14 @@ set keepout_llx [expr {$die_width - $keepout_width}]
 set keepout [list $keepout_llx $keepout_lly $die_width $die_height]
 
 # List RAM
-# North band, east of the die's centre, against the keep-out's channel and the core's north edge,
-# mirrored so that its port 1 read pins face south. Set 60 um above the stack (run 19), it walled
-# off the north band from the top of the stack: the readout sat above and west of it, and its
-# wires to the frame buffer and the egress crossed the macro. Against the north edge it leaves a
-# band of about 220 um above the stack for the readout, between the list RAM's read pins and the
-# frame buffer's. Port 0 (writes and the GFEC readout's first read) faces the north channel.
+# North band, east of the die's centre, against the keep-out's channel and the core's north edge.
+# Set 60 um above the stack (run 19), it walled off the north band from the top of the stack: the
+# readout sat above and west of it, and its wires to the frame buffer and the egress crossed the
+# macro. Against the north edge it leaves a band of about 170 um above the stack for the readout.
+# Upright (R0), port 0 (writes, the first read, 75 pins) faces that band, and only port 1's read
+# data faces the 40 um channel at the north edge. Mirrored (run 24), port 0 faced that channel:
+# the write data came in from the west along it and the first read's data went back west, about
+# 130 nets in a dead-end strip, and global routing put 3,285 tracks of overflow over the macro.
 # place_macro moves a macro up to one met4 pitch to align its pins, hence the extra micron.
 set list_x [snap_down [expr {$keepout_llx - $channel_outer - $list_width - 1.0}] $core_llx $site_width]
 set list_y [aligned_bottom [expr {$core_ury - $channel_outer - $list_height - $tile_height}] $list_height]
@@ -194,7 +196,7 @@ if {$list_y - $stack_ury < 4 * $channel_outer} {
 if {$list_x + $list_width / 2 < $die_width / 2} {
     error "list RAM is west of the die's centre"
 }
-place_aligned $list_macro MX $list_x $list_y
+place_aligned $list_macro R0 $list_x $list_y
 
 # Rows
 # Rows are cut around the macros by the tap step; here they end at the keep-out. A row whose top
