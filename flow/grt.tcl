@@ -1,4 +1,4 @@
-# Global routing and antenna repair
+# Global routing
 
 source flow/setup.tcl
 source flow/reports.tcl
@@ -33,10 +33,11 @@ save_image -resolution 4 -display_option {Nets/Power false} -display_option {Net
 # extracted database (the ECO stage).
 
 # Antennas
-# The SRAM inputs carry a gate area in the run-time LEFs, so nets into them are repaired too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# They are repaired after detailed routing (the route stage), not here. In run 24 the repair found
+# 1,732 violations on global routes, inserted 5,173 diodes and 1,006 jumpers, and was still
+# routing the 3,803 changed nets again after 55 minutes of its first of five iterations, when the
+# run was stopped. The routed wires are what the rule judges.
 check_placement -verbose
-check_antennas -report_file $build/grt_antennas.rpt
 
 estimate_parasitics -global_routing
 report_region_utilization
