@@ -89,7 +89,7 @@ dict for {name pins} $after {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
-set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 \
+set route_arguments [list \
     -output_drc $build/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 

@@ -349,7 +349,7 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 
-set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 \
+set route_arguments [list \
     -output_drc $out/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 

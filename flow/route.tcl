@@ -9,7 +9,7 @@ read_constraints
 
 # Detailed routing stops after twenty iterations (the router's default is 64), so that a congested
 # pass ends in hours; what it leaves is listed by the routing check.
-set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 \
+set route_arguments [list \
     -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
 detailed_route {*}$route_arguments -droute_end_iter 20
 write_db $build/route_first.odb
