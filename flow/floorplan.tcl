@@ -179,32 +179,29 @@ set keepout_llx [expr {$die_width - $keepout_width}]
 set keepout [list $keepout_llx $keepout_lly $die_width $die_height]
 
 # List RAM
-# North band, east of the die's centre, against the core's north edge, with an 80 um channel to
+# North band, east of the die's centre, mirrored, with 80 um to the core's north edge and 80 um to
 # the keep-out. Set 60 um above the stack (run 19), it walled off the north band from the top of
 # the stack: the readout sat above and west of it, and its wires to the frame buffer and the
-# egress crossed the macro. The readers of both its ports, and the writers, lie west of it (the
-# middle of port 0's 552 loads at x = 1,524 to 2,036 um in run 24). Turned R270, port 0 (writes
-# and the first read: data, mask and low address bits, 70 pins) faces them across its west edge,
-# port 0's upper address bits face the north channel near its north-west corner, and port 1's read
-# data face the channel to the keep-out. Mirrored against the north edge (run 25), port 0 faced a
-# 40 um channel that ends at the keep-out, through which its writes came in and its reads went
-# back west, and global routing left 3,293 tracks of overflow over the macro and 2,498 over the
-# keep-out. Upright (run 26), its readers moved into the band above the stack, which then
-# overflowed over the stack's top row. place_macro moves a macro up to one met4 pitch to align
-# its pins, hence the extra micron.
-set list_orientation R270
-set list_channel_east 80.0
-set list_placed_width $list_height
-set list_placed_height $list_width
-set list_x [snap_down [expr {$keepout_llx - $list_channel_east - $list_placed_width - 1.0}] $core_llx $site_width]
-set list_y [aligned_bottom [expr {$core_ury - $channel_outer - $list_placed_height - $tile_height}] $list_placed_height]
-if {$list_y - $stack_ury < 2 * $channel_outer} {
-    error "list RAM leaves less than [expr {2 * $channel_outer}] um above the stack"
+# egress crossed the macro. Port 0 (writes and the first read) faces north and port 1's read pins
+# south; the readers of both and the writers lie west of it (the middle of port 0's 552 loads at
+# x = 1,524 to 2,036 um in run 24). With 40 um channels to the north edge and the keep-out (run
+# 25), port 0's writes came in and its reads went back west through the north channel, port 1's
+# address through the east one, and global routing left 3,293 tracks of overflow over the macro
+# and 2,498 over the keep-out. Upright (run 26), its readers moved into the band above the stack,
+# which then overflowed over the stack's top row. Turned R270, so that port 0 faced west, its
+# supply ring's met4 sides ran parallel to the met5 straps and the grid could not reach it
+# (PSM-0069). place_macro moves a macro up to one met4 pitch to align its pins, hence the extra
+# micron.
+set list_channel 80.0
+set list_x [snap_down [expr {$keepout_llx - $list_channel - $list_width - 1.0}] $core_llx $site_width]
+set list_y [aligned_bottom [expr {$core_ury - $list_channel - $list_height - $tile_height}] $list_height]
+if {$list_y - $stack_ury < 3 * $channel_outer} {
+    error "list RAM leaves less than [expr {3 * $channel_outer}] um above the stack"
 }
-if {$list_x + $list_placed_width / 2 < $die_width / 2} {
+if {$list_x + $list_width / 2 < $die_width / 2} {
     error "list RAM is west of the die's centre"
 }
-place_aligned $list_macro $list_orientation $list_x $list_y
+place_aligned $list_macro MX $list_x $list_y
 
 # Rows
 # Rows are cut around the macros by the tap step; here they end at the keep-out. A row whose top
@@ -304,7 +301,7 @@ global_connect
 set list_box [$list_macro getBBox]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 set stack_area [expr {($stack_urx - $stack_llx) * ($stack_ury - $core_lly)}]
-set list_area [expr {($list_placed_width + $channel_outer + $list_channel_east) * ($core_ury - [$list_box yMin] / double($microns) + $channel_outer)}]
+set list_area [expr {($list_width + $channel_outer + $list_channel) * ($core_ury - [$list_box yMin] / double($microns) + $channel_outer)}]
 set keepout_area [expr {($core_urx - $keepout_llx) * ($core_ury - $keepout_lly)}]
 set placeable [expr {$core_area - $stack_area - $list_area - $keepout_area}]
 odb::dbDoubleProperty_create $block fecrx_floorplan_cell_area $cell_area
