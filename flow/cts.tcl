@@ -199,6 +199,81 @@ free_test_inputs
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# Port registers on late leaves
+# The port budgets count from the registers' mean clock arrival, and a port register may end at
+# most 500 ps from it. The builder balances leaves only roughly: on run 25's tree four client-data
+# registers shared a leaf 0.575 ns after the mean, while the other port registers were within
+# 0.2 ns. A port register more than 0.35 ns after the mean moves to the nearest leaf whose
+# registers arrive, on average, within 0.08 ns of the mean. On run 25's tree that moved the four
+# registers to a leaf 71 to 105 um away and brought the latest port register to 0.195 ns after
+# the mean; hold is repaired afterwards.
+proc move_late_port_registers {} {
+    set block [ord::get_db_block]
+    set late_limit 0.35
+    set leaf_tolerance 0.08
+    set arrivals {}
+    set leaf_arrivals [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![regexp {^sky130_fd_sc_hd__s?df} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[clock_root $iterm] ne "core_clk"} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        dict lappend leaf_arrivals [[$iterm getNet] getName] $arrival
+    }
+    if {![llength $arrivals]} {
+        error "no core_clk register arrivals"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set leaves {}
+    dict for {name values} $leaf_arrivals {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set leaf_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        if {abs($leaf_mean - $mean) < $leaf_tolerance} {
+            lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+        }
+    }
+    set moved 0
+    foreach pin [port_register_pins [get_ports line_*] [get_ports client_*]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival - $mean < $late_limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        set best NULL
+        set best_distance 1e30
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            error "no leaf within $leaf_tolerance ns of the mean for [get_full_name $pin]"
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "Clock: %s from %.3f ns to leaf %s, %.0f um away" [get_full_name $pin] $arrival \
+            [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        incr moved
+    }
+    puts [format "Clock: %d port registers moved, mean arrival %.3f ns" $moved $mean]
+}
+move_late_port_registers
+estimate_parasitics -placement
+
 puts "Clock tree before repair:"
 report_clock_arrivals
 report_timing_summary slow
