@@ -26,7 +26,7 @@ The design is not signed off, and the RTL is not frozen. The full design has bee
 the clock tree and global routing with every unit of the plan. Global routing still overflows
 (7,746 tracks in run 25, down from 58,981 in run 18), and a first detailed route of run 25 was
 stopped after three of its passes with 40,202 violations, three quarters of them on met1. GDS and
-the whole sign-off run are open (runs 14 to 26). The figures below name the run in
+the whole sign-off run are open (runs 14 to 28). The figures below name the run in
 [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
@@ -129,9 +129,11 @@ judges B0.
   cells at the macros' corners and 80 um between the stack and the keep-out took the overflow
   over the frame-buffer SRAMs from 3,122 to 646 tracks. What is left lies over the list RAM
   (3,293) and the keep-out beside it (2,498): both its ports' readers lie west of it, and its
-  40 um channels to the north edge and the keep-out are dead ends. Turned upright (run 26) it
-  routed worse, and turned R270 its supply ring could not be reached from the met5 straps
-  (runs/r24_first_route.rst).
+  40 um channels to the north edge and the keep-out are dead ends. Turned upright (run 26) or
+  given 80 um channels at the cost of the band above the stack (run 27) it routed worse (8,778
+  and 10,406 tracks), and turned R270 its supply ring could not be reached from the met5 straps
+  (runs/r24_first_route.rst). The band between it and the stack, where the readout and the
+  list's readers meet, is what has to keep its height.
 - Detailed routing of run 25 came down from 93,191 to 40,202 violations in three passes of about
   20 minutes and was stopped: three quarters are met1 shorts and spacing, after the met1 reserve
   of global routing was lowered from 0.45 to 0.30 (commit b6595c9). The reserve and the overflow
