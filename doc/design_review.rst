@@ -32,7 +32,7 @@ R9       moderate  Broken frames flagged wrongly and their half    A frame with 
                    codewords solved                                lost, not delivered, its state discarded
 R10      moderate  No storage for valid and start over the delay   Client valid and start from frame records         broken_frames, mode_changes
 R11      moderate  Utilization counted the channels as placeable   Channels count as halo; per-region figures        per-region utilization (run 6);
-                                                                                                                     congestion maps of runs 12 to 26 (open)
+                                                                                                                     congestion maps of runs 12 to 27 (open)
 R12      moderate  Write-back wrote port 0 in the wrong cycle      Read and write port 0, at t + 1 and t + 3         unit bench port_assertion (assertions on)
 R13      moderate  The spare grid needs more than 2% of instances  About 110 groups; the share is stated             CI floorplan check (spare grid)
 C1       moderate  Two write-backs of one word overlap and the     A write-back waits while the same word is in      efec_lanes (bits 5 and 4 of word 100)
