@@ -7,21 +7,47 @@ set ::clock_tree_built 1
 read_constraints
 
 
-# Detailed routing stops after twenty iterations (the router's default is 64), so that a congested
-# pass ends in hours; what it leaves is listed by the routing check.
+# Detailed routing stops after twenty iterations (the router's default is 64), or after
+# FECRX_ROUTE_ITERATIONS where a congested trial has to end in hours; the run records say which.
+# What it leaves is in route_drc.rpt and listed by the routing check.
+set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 20}]
 set route_arguments [list \
-    -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
-detailed_route {*}$route_arguments -droute_end_iter 20
+    -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1 \
+    -droute_end_iter $route_iterations]
+detailed_route {*}$route_arguments
 write_db $build/route_first.odb
 
-# Antennas after routing
-# Each repair needs another routing pass, so at most three are made.
-for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas -report_file $build/route_antennas.rpt]} {
-        break
+# Violations left by the router, counted from its report
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "no routing violation report at $report"
     }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
-    detailed_route {*}$route_arguments
+    set count 0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $stream
+    return $count
+}
+set violations [route_violations $build/route_drc.rpt]
+puts "Routing violations left: $violations"
+
+# Antennas after routing
+# Each repair needs another routing pass, so at most three are made, and only on a clean route: on
+# a route with violations each pass would work them all again, and the antennas are listed instead.
+if {$violations == 0} {
+    for {set round 0} {$round < 3} {incr round} {
+        if {![check_antennas -report_file $build/route_antennas.rpt]} {
+            break
+        }
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+        detailed_route {*}$route_arguments
+    }
+} else {
+    puts "Antenna repair skipped: $violations routing violations left"
 }
 check_antennas -report_file $build/route_antennas.rpt
 
