@@ -9,11 +9,12 @@ read_constraints
 
 # Detailed routing stops after twenty iterations (the router's default is 64), or after
 # FECRX_ROUTE_ITERATIONS where a congested trial has to end in hours; the run records say which.
-# What it leaves is in route_drc.rpt and listed by the routing check.
+# What it leaves is in route_drc.rpt and listed by the routing check; the violations after each
+# iteration are written beside it, for locating what a stopped run left.
 set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 20}]
 set route_arguments [list \
     -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1 \
-    -droute_end_iter $route_iterations]
+    -droute_end_iter $route_iterations -drc_report_iter_step 1]
 detailed_route {*}$route_arguments
 write_db $build/route_first.odb
 
