@@ -522,6 +522,8 @@ module fecrx #(
     .row_address     (row_address)
   );
 
+  // Bit 7 of a stage-two request id is always set. It is tied here, since synthesis keeps no
+  // register for it and the netlist must match the RTL.
   fecrx_bch_solver u_bch_solver (
     .clock             (core_clk),
     .reset_n           (core_reset_n),
@@ -534,7 +536,7 @@ module fecrx #(
     .frame_solve_s1    (frame_solve_s1),
     .frame_solve_s3    (frame_solve_s3),
     .frame_solve_s5    (frame_solve_s5),
-    .frame_solve_id    (frame_solve_id),
+    .frame_solve_id    ({1'b1, frame_solve_id[6:0]}),
     .sigma_valid       (sigma_valid),
     .sigma1            (sigma1),
     .sigma2            (sigma2),

@@ -49,12 +49,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
-# Synthesis keeps no register for these. frame_solve_id[7] is only ever loaded with 1, and the two
-# low bits of abort_word are only compared with multiples of the row length (1,020 words).
-[[retimed]]
-registers = ["frame_solve_id[7]", "abort_word[0]", "abort_word[1]"]
-reason = "removed by synthesis: a bit that is only ever loaded with 1, and two bits that no comparison reads"
-
 # The SRAMs' Liberty asks for 0.04 ns on address and mask pins, which no sky130hd cell meets at any
 # corner. The SDC bounds those pins at the cells' own 1.5 ns instead.
 [[timing.macro_pin]]
