@@ -249,6 +249,21 @@ foreach left [lrange $column_x 0 1] right [lrange $column_x 1 2] {
     create_blockage -soft -region [list $from [lindex $row_y 0] $to [expr {[lindex $row_y 2] + $macro_height}]]
 }
 
+# List RAM channels
+# The channels north and east of the list RAM end at the core's edge and at the keep-out, so a cell
+# placed there reaches the rest of the block only along the channel. In run 25 the placer put the
+# list RAM's port 0 capture registers, its port 1 address gates and their buffers there, and global
+# routing sent their nets over the keep-out and the macro: 5,791 of the 7,746 tracks of overflow
+# lay over the two. Both channels are closed to cells and carry only the macro's pin nets; its
+# registers stand at the channels' mouths.
+set list_box [$list_macro getBBox]
+set list_llx [expr {[$list_box xMin] / double($microns)}]
+set list_lly [expr {[$list_box yMin] / double($microns)}]
+set list_urx [expr {[$list_box xMax] / double($microns)}]
+set list_ury [expr {[$list_box yMax] / double($microns)}]
+create_blockage -region [list $list_llx $list_ury $keepout_llx $core_ury]
+create_blockage -region [list $list_urx $list_lly $keepout_llx $list_ury]
+
 # Regions for the utilization reports
 set regions [dict create \
     west [list $core_llx $core_lly $stack_llx $stack_ury] \
@@ -269,15 +284,15 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_
 
 # Pins
 # Line stream and core clock west, client stream east just below the keep-out, next to the readout
-# and the egress, AXI north west of the keep-out, scan south. Nothing on the keep-out's two die
-# edges.
+# and the egress, AXI north west of the list RAM and its channel, scan south. Nothing on the
+# keep-out's two die edges.
 set west_pins [concat core_clk core_rst_n [lmap p [get_ports line_*] {get_name $p}]]
 set east_pins [lmap p [get_ports client_*] {get_name $p}]
 set north_pins [concat [lmap p [get_ports s_axi_*] {get_name $p}] irq axi_clk axi_rst_n]
 set south_pins [lmap p [get_ports scan_*] {get_name $p}]
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_lly + 20}]-[expr {$stack_ury - 20}]
 set_io_pin_constraint -pin_names $east_pins -region right:[expr {$keepout_lly - 300}]-[expr {$keepout_lly - 20}]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$core_llx + 20}]-[expr {$keepout_llx - 20}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$core_llx + 20}]-[expr {$list_llx - $channel_outer - 20}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$stack_llx + 40}]-[expr {$stack_urx - 40}]
 exclude_io_pin_region -region top:$keepout_llx-$die_width
 exclude_io_pin_region -region right:$keepout_lly-$die_height
@@ -291,7 +306,6 @@ global_connect
 # Utilization at the floorplan
 # Standard-cell area over the core less the macros with their channels and the keep-out: the
 # stack's box, the list RAM's box widened by its channels, and the keep-out's part of the core.
-set list_box [$list_macro getBBox]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 set stack_area [expr {($stack_urx - $stack_llx) * ($stack_ury - $core_lly)}]
 set list_area [expr {($list_width + 2 * $channel_outer) * ($core_ury - [$list_box yMin] / double($microns) + $channel_outer)}]
