@@ -197,27 +197,40 @@ if {$list_x + $list_width / 2 < $die_width / 2} {
 place_aligned $list_macro MX $list_x $list_y
 
 # Rows
-# Rows are cut around the macros by the tap step; here they end at the keep-out. A row whose top
-# edge lies less than a micron below the keep-out is cut too, since its rail would reach into the
-# keep-out's obstructions, and pdngen drops that part of the rail.
-set keepout_llx_dbu [expr {round($keepout_llx * $microns)}]
-set keepout_lly_dbu [expr {round(($keepout_lly - 1.0) * $microns)}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $keepout_lly_dbu || [$box xMax] <= $keepout_llx_dbu} {
-        continue
-    }
-    set site [$row getSite]
-    set site_dbu [$site getWidth]
-    set sites [expr {($keepout_llx_dbu - [$box xMin]) / $site_dbu}]
-    set name [$row getName]
-    set origin [$row getOrigin]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_dbu
+# Rows are cut around the macros by the tap step; here they end at the keep-out and the list RAM. A
+# row whose top edge lies less than a micron below the keep-out is cut too, since its rail would
+# reach into the keep-out's obstructions, and pdngen drops that part of the rail.
+proc cut_rows {from_x from_y} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $from_y || [$box xMax] <= $from_x} {
+            continue
+        }
+        set site [$row getSite]
+        set site_dbu [$site getWidth]
+        set sites [expr {($from_x - [$box xMin]) / $site_dbu}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_dbu
+        }
     }
 }
+cut_rows [expr {round($keepout_llx * $microns)}] [expr {round(($keepout_lly - 1.0) * $microns)}]
+
+# List RAM channels
+# The channels north and east of the list RAM end at the core's edge and at the keep-out, so a cell
+# placed there reaches the rest of the block only along the channel. In run 25 the placer put the
+# list RAM's port 0 capture registers, its port 1 address gates and their buffers there, and global
+# routing sent their nets over the keep-out and the macro: 5,791 of the 7,746 tracks of overflow
+# lay over the two. The rows stop short of the list RAM from its bottom edge up, so both channels
+# carry only the macro's pin nets, and its registers stand at the channels' mouths.
+set list_box [$list_macro getBBox]
+set list_llx [expr {[$list_box xMin] / double($microns)}]
+cut_rows [expr {[$list_box xMin] - round($microns)}] [expr {[$list_box yMin] - round($microns)}]
 
 create_blockage -region $keepout
 foreach layer {met1 met2 met3 met4} {
@@ -248,21 +261,6 @@ foreach left [lrange $column_x 0 1] right [lrange $column_x 1 2] {
     set to [expr {$right - $capture_room}]
     create_blockage -soft -region [list $from [lindex $row_y 0] $to [expr {[lindex $row_y 2] + $macro_height}]]
 }
-
-# List RAM channels
-# The channels north and east of the list RAM end at the core's edge and at the keep-out, so a cell
-# placed there reaches the rest of the block only along the channel. In run 25 the placer put the
-# list RAM's port 0 capture registers, its port 1 address gates and their buffers there, and global
-# routing sent their nets over the keep-out and the macro: 5,791 of the 7,746 tracks of overflow
-# lay over the two. Both channels are closed to cells and carry only the macro's pin nets; its
-# registers stand at the channels' mouths.
-set list_box [$list_macro getBBox]
-set list_llx [expr {[$list_box xMin] / double($microns)}]
-set list_lly [expr {[$list_box yMin] / double($microns)}]
-set list_urx [expr {[$list_box xMax] / double($microns)}]
-set list_ury [expr {[$list_box yMax] / double($microns)}]
-create_blockage -region [list $list_llx $list_ury $keepout_llx $core_ury]
-create_blockage -region [list $list_urx $list_lly $keepout_llx $list_ury]
 
 # Regions for the utilization reports
 set regions [dict create \
