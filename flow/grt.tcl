@@ -10,12 +10,11 @@ apply_dont_use
 
 # Layer adjustments
 # met1 is mostly taken by the cells' pins and rails, and met4 by the grid's straps, so part of each
-# is reserved for the detailed router. At 0.45 and 0.35 on met1 and met2, run 22's tree left 20,418
-# tracks of overflow; at 0.30 and 0.25 a probe of the same tree left 12,176, with met1 and met2 at
-# 60% and 55% of what remained. Most of either figure lies over the macros, where no reserve helps,
-# so the lower reserve is taken.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.25
+# is reserved for the detailed router. With 0.30 and 0.25 on met1 and met2 (run 25), the detailed
+# router's second pass left three quarters of its violations as met1 shorts and spacing, spread
+# evenly over the logic (run 29), so met1 and met2 keep 0.50 and 0.30.
+set_global_routing_layer_adjustment met1 0.50
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
