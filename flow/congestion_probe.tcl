@@ -6,11 +6,7 @@ set stage $::env(FECRX_STAGE)
 set out $::env(FECRX_OUT)
 load_stage $stage
 
-# The global-route stage's adjustments (flow/grt.tcl)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+source flow/layer_adjustments.tcl
 
 pin_access
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $out.rpt
