@@ -197,27 +197,40 @@ if {$list_x + $list_width / 2 < $die_width / 2} {
 place_aligned $list_macro MX $list_x $list_y
 
 # Rows
-# Rows are cut around the macros by the tap step; here they end at the keep-out. A row whose top
-# edge lies less than a micron below the keep-out is cut too, since its rail would reach into the
-# keep-out's obstructions, and pdngen drops that part of the rail.
-set keepout_llx_dbu [expr {round($keepout_llx * $microns)}]
-set keepout_lly_dbu [expr {round(($keepout_lly - 1.0) * $microns)}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $keepout_lly_dbu || [$box xMax] <= $keepout_llx_dbu} {
-        continue
-    }
-    set site [$row getSite]
-    set site_dbu [$site getWidth]
-    set sites [expr {($keepout_llx_dbu - [$box xMin]) / $site_dbu}]
-    set name [$row getName]
-    set origin [$row getOrigin]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_dbu
+# Rows are cut around the macros by the tap step; here they end at the keep-out and the list RAM. A
+# row whose top edge lies less than a micron below the keep-out is cut too, since its rail would
+# reach into the keep-out's obstructions, and pdngen drops that part of the rail.
+proc cut_rows {from_x from_y} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $from_y || [$box xMax] <= $from_x} {
+            continue
+        }
+        set site [$row getSite]
+        set site_dbu [$site getWidth]
+        set sites [expr {($from_x - [$box xMin]) / $site_dbu}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_dbu
+        }
     }
 }
+cut_rows [expr {round($keepout_llx * $microns)}] [expr {round(($keepout_lly - 1.0) * $microns)}]
+
+# List RAM channels
+# The channels north and east of the list RAM end at the core's edge and at the keep-out, so a cell
+# placed there reaches the rest of the block only along the channel. In run 25 the placer put the
+# list RAM's port 0 capture registers, its port 1 address gates and their buffers there, and global
+# routing sent their nets over the keep-out and the macro: 5,791 of the 7,746 tracks of overflow
+# lay over the two. The rows stop short of the list RAM from its bottom edge up, so both channels
+# carry only the macro's pin nets, and its registers stand at the channels' mouths.
+set list_box [$list_macro getBBox]
+set list_llx [expr {[$list_box xMin] / double($microns)}]
+cut_rows [expr {[$list_box xMin] - round($microns)}] [expr {[$list_box yMin] - round($microns)}]
 
 create_blockage -region $keepout
 foreach layer {met1 met2 met3 met4} {
@@ -269,15 +282,15 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_
 
 # Pins
 # Line stream and core clock west, client stream east just below the keep-out, next to the readout
-# and the egress, AXI north west of the keep-out, scan south. Nothing on the keep-out's two die
-# edges.
+# and the egress, AXI north west of the list RAM and its channel, scan south. Nothing on the
+# keep-out's two die edges.
 set west_pins [concat core_clk core_rst_n [lmap p [get_ports line_*] {get_name $p}]]
 set east_pins [lmap p [get_ports client_*] {get_name $p}]
 set north_pins [concat [lmap p [get_ports s_axi_*] {get_name $p}] irq axi_clk axi_rst_n]
 set south_pins [lmap p [get_ports scan_*] {get_name $p}]
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_lly + 20}]-[expr {$stack_ury - 20}]
 set_io_pin_constraint -pin_names $east_pins -region right:[expr {$keepout_lly - 300}]-[expr {$keepout_lly - 20}]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$core_llx + 20}]-[expr {$keepout_llx - 20}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$core_llx + 20}]-[expr {$list_llx - $channel_outer - 20}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$stack_llx + 40}]-[expr {$stack_urx - 40}]
 exclude_io_pin_region -region top:$keepout_llx-$die_width
 exclude_io_pin_region -region right:$keepout_lly-$die_height
@@ -291,7 +304,6 @@ global_connect
 # Utilization at the floorplan
 # Standard-cell area over the core less the macros with their channels and the keep-out: the
 # stack's box, the list RAM's box widened by its channels, and the keep-out's part of the core.
-set list_box [$list_macro getBBox]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 set stack_area [expr {($stack_urx - $stack_llx) * ($stack_ury - $core_lly)}]
 set list_area [expr {($list_width + 2 * $channel_outer) * ($core_ury - [$list_box yMin] / double($microns) + $channel_outer)}]
