@@ -303,7 +303,11 @@ channels it was 44.8% (run 16), and the wider channels below take the difference
   mirrored, so that port 1's read pins face south. Set 60 um above the stack (up to run 20), it
   cut the north band off from the top of the stack, and the readout's wires to the frame buffer
   and the egress crossed it. Against the north edge it leaves a band of about 170 um above the
-  stack for the readout and the stage-two search.
+  stack for the readout and the stage-two search. Its channels to the north edge and to the
+  keep-out have no rows from the macro's bottom edge up, so they carry only its pin wires and its
+  registers stand at their mouths. With rows there (up to run 29) the placer put the port 0
+  captures and the port 1 address gates in these dead ends, and their wires went over the
+  keep-out and the macro.
 - The keep-out, about 8% of the outline at the north-east corner (1,035 x 542 um from run 25),
   has no rows, cells, pins or wires below met5. Its bottom edge stands 80 um above the stack's
   top channel: against that channel (up to run 24), the 40 um between the top row of macros and
@@ -316,7 +320,7 @@ channels it was 44.8% (run 16), and the wider channels below take the difference
   the stack toward the client pins.
 - Pins: line and clock ports west, client east in the 280 um just below the keep-out, nearest
   the readout and the egress (the client port buffers sit in the stack's east channel), AXI north
-  west of the keep-out, scan south.
+  west of the list RAM and its channel, scan south.
 - Signals use met1 to met4. The grid is met1 rails, met4 straps between the macros and met5
   straps across the block, with macro grids to the SRAMs' met4 supply pins.
 
