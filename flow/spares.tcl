@@ -28,7 +28,7 @@ proc spare_groups {} {
 # go side by side on the row at its site; detailed placement then legalizes them, and they are
 # fixed from there on.
 proc place_spare_groups {{reach 100.0}} {
-    global build
+    global build spare_pattern
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
     set groups [spare_groups]
@@ -45,7 +45,7 @@ proc place_spare_groups {{reach 100.0}} {
     }
     # The SRAM stack's channels hold only the macros' capture and write-back registers, so they
     # count as no placeable point. Grids go over the west strip, the north band west of the list
-    # RAM and the east strip; the list RAM's channels are covered one site at a time.
+    # RAM and the east strip.
     set stack [[odb::dbStringProperty_find $block fecrx_region_stack] getValue]
     set west [[odb::dbStringProperty_find $block fecrx_region_west] getValue]
     set north [[odb::dbStringProperty_find $block fecrx_region_north] getValue]
@@ -58,11 +58,58 @@ proc place_spare_groups {{reach 100.0}} {
     set sites [exec python3 scripts/spare_grid.py --groups [dict size $groups] --radius $reach \
         --exclude $stack --region $west --region $north --region $east << [join $rows \n] 2>@ stderr]
 
+    # Sites for the axi_clk groups
+    # They take the sites nearest the axi_clk registers. Given sites all over the die (run 29), they
+    # left the axi_clk tree with nets of 2 mm and a clock slew of 816 ps, and its registers 5 ns
+    # after core_clk's once routed.
+    set axi_x 0.0
+    set axi_y 0.0
+    set axi_sinks 0
+    foreach iterm [[$block findNet axi_clk] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match $spare_pattern [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set axi_x [expr {$axi_x + $x / double($microns)}]
+        set axi_y [expr {$axi_y + $y / double($microns)}]
+        incr axi_sinks
+    }
+    set axi_x [expr {$axi_x / $axi_sinks}]
+    set axi_y [expr {$axi_y / $axi_sinks}]
+    set site_list {}
+    foreach {x y} $sites {
+        lappend site_list [list [expr {hypot($x - $axi_x, $y - $axi_y)}] $x $y]
+    }
+    set site_list [lsort -real -index 0 $site_list]
+    set axi_groups {}
+    set other_groups {}
+    foreach {prefix members} $groups {
+        set clock_net ""
+        foreach inst $members {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                set clock_net [[$clock getNet] getName]
+            }
+        }
+        if {$clock_net eq "axi_clk"} {
+            lappend axi_groups $prefix $members
+        } else {
+            lappend other_groups $prefix $members
+        }
+    }
+    set placements {}
+    foreach {prefix members} [concat $axi_groups $other_groups] site $site_list {
+        lappend placements $prefix $members [lindex $site 1] [lindex $site 2]
+    }
+    puts [format "Spare groups: %d on axi_clk, within %.0f um of its registers' centre at (%.0f, %.0f)" \
+        [expr {[llength $axi_groups] / 2}] [lindex $site_list [expr {[llength $axi_groups] / 2 - 1}] 0] $axi_x $axi_y]
+
     set row_boxes {}
     foreach row [$block getRows] {
         lappend row_boxes [list [$row getBBox] [$row getOrient]]
     }
-    foreach {prefix members} $groups {x y} $sites {
+    foreach {prefix members x y} $placements {
         set x_dbu [expr {round($x * $microns)}]
         set y_dbu [expr {round($y * $microns)}]
         set width 0
