@@ -3,7 +3,9 @@ Runs
 
 One row a run that decided something. Slack is at the slow corner (ss, 1.60 V, 100 C) with 360 ps
 of setup uncertainty; hold at the fast corner. Slack is that of the last stage that reported
-timing, which for runs 10 to 28 is the clock tree on placement parasitics. Run 23 was the tree
+timing, which for runs 10 to 28 is the clock tree on placement parasitics and from run 29 the
+whole sign-off run on extracted parasitics (run 30, whose sign-off results were lost, gives the
+clock tree's). Run 23 was the tree
 built on run 22's placement without the builder's clock-net repair (r19_wire_length.rst). Overflow is global
 routing's total in tracks, DRC the detailed router's count of violations. A dash is a figure the run did not reach.
 
@@ -41,4 +43,8 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 26     ca9a3f6   global route                  -0.332    -0.342     +0.062     8,778      --        --          r24_first_route.rst
 27     2808e76   global route                  -0.156    -0.820     +0.074     10,406     --        --          r24_first_route.rst
 28     1b9aa5b   clock tree                    -0.251    -0.497     +0.040     --         --        --          r24_first_route.rst
+29     5710e7c   sign-off (run 25's global     -8.301    -209.1     -1.702     7,746      5,168     1.58 mm2    r29_first_gds.rst
+                 routes, 8 router passes)
+30     5bc7207   GDS (10 router passes;        -0.933    -13.06     +0.075     5,348      2,316     --          r29_first_gds.rst
+                 sign-off lost)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
