@@ -10,11 +10,10 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after global routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner, and the routing congestion](runs/r25_congestion.png)
+![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r30_final.png)
 
-*Routing congestion after global routing of commit de0b632 (run 25): the logic regions use a
-little over half of met1 and met2, and most of the overflow left lies over the list RAM and the
-keep-out beside it.*
+*The routed design of run 30 (commit 5bc7207), supplies hidden: the logic fills the west strip
+and the band above the stack, and the wires down the stack run in its two column channels.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers and
@@ -22,11 +21,11 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The full design has been built through
-the clock tree and global routing with every unit of the plan. Global routing still overflows
-(7,746 tracks in run 25, down from 58,981 in run 18), and a first detailed route of run 25 was
-stopped after three of its passes with 40,202 violations, three quarters of them on met1. GDS and
-the whole sign-off run are open (runs 14 to 28). The figures below name the run in
+The design is not signed off, and the RTL is not frozen. The full design has been routed to GDS
+(runs 29 and 30), and the whole sign-off run has judged run 29's database: 20 of its 29 checks
+passed, and every miss stands in signoff/pending with its figure. What holds the rest back is
+routing congestion over the middle of the frame-buffer stack, the axi_clk tree, and the detailed
+router's violations where global routing overflows. The figures below name the run in
 [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
@@ -44,16 +43,16 @@ the whole sign-off run are open (runs 14 to 28). The figures below name the run 
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%, 80 um above the stack's top channel; empty after global placement (run 25) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances once the synthesis buffers are gone, farthest point 95.6 um (CI rehearsal, commit ebbd7e7) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.251 ns after the tree on placement parasitics, -6.042 ns on global-route parasitics without repair (run 25); +0.007 ns after the tree (run 16) | open |
-| Hold at ff | no violation | +0.040 ns after the tree, placement parasitics (run 25) | open: routing |
-| Clock tree | port registers within 500 ps of the mean | core_clk port registers 6.72 to 7.05 ns against a mean of 6.86 ns at ss, registers 6.19 to 7.46 ns, placement estimates (run 28, commit 1b9aa5b; 7.43 ns before late port registers were moved to other leaves, run 25) | met on placement estimates; open on the routed design |
-| Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on run 12's tree netlist as a trial | open: final netlist |
-| RTL against netlist | sign-off's rtl check | 7 of 7 items on run 14's placed netlist as a trial | open: final netlist |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -8.301 ns, TNS -209.1 ns at sign-off, extracted (run 29: list RAM port gates in its channel, which run 30's floorplan closes); -0.933 ns after the tree on placement parasitics (run 30) | open |
+| Hold at ff | no violation | -1.702 ns at ff and -5.070 ns at ss at sign-off, core_clk into the axi_clk registers (run 29) | open: axi_clk tree |
+| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.875 ns (22 of 83 port registers), clock slew 816 ps at tt on an axi_clk spare flop, axi_clk mean arrival 11.955 ns against 6.987 ns for core_clk at ss (run 29) | open |
+| Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on the final netlist (run 29) | met on run 29 |
+| RTL against netlist | sign-off's rtl check | failed on run 29's netlist (frame_solve_id[7] removed by synthesis); 6 of 6 items on that netlist after commit ab12857 | open: next whole run |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 16) | met at placement |
 | No unknown control output after reset | four-state simulation | none on the synthesized netlist (run 16) | met |
-| Signals on met1 to met4 | global route without overflow | 7,746 tracks over, 10.1 m of wire (run 25; run 18: 58,981 and 14.9 m) | open: routing |
-| Static IR drop | at most 3% per rail | not yet measured | open |
-| DRC, LVS, antennas | clean | detailed routing stopped after three passes at 40,202 violations (run 25); no GDS | open |
+| Signals on met1 to met4 | global route without overflow | 5,348 tracks over, 10.35 m of wire (run 30); 7,746 (run 25, routed in run 29) | open: routing |
+| Static IR drop | at most 3% per rail | 0.58% on VPWR, 0.53% on VGND, met5 straps fed at the block's edges (run 29) | met on run 29 |
+| DRC, LVS, antennas | clean | 5,168 routing violations after eight passes, 5,763 DRC, 15 shorts, 978 antenna nets (run 29); 2,316 routing violations after ten passes (run 30) | open |
 | B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO stage with 22 and 10 spare gates passes equiv, rtl, frozen and structure on run 14's tree database, not yet run on a routed database | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
@@ -107,8 +106,8 @@ The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make rou
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database (`HEATMAP="Placement Density"` adds that heat map to the picture).
 `make signoff` rebuilds the design to GDS, runs the whole sign-off and then the project's own
-checks. Detailed routing has run on the full design only as far as three passes (run 25), and
-the stages after it not at all. Each OpenROAD stage uses eight threads, or FECRX_THREADS where two
+checks. The stages through the GDS have run on the full design (runs 29 and 30), but
+`make signoff` has not run from a clean checkout. Each OpenROAD stage uses eight threads, or FECRX_THREADS where two
 runs share the machine; the runs table's records say which.
 `make handoff` builds the hand-off views of A0 and B0 in build/handoff: GDS, abstract LEF,
 netlist, Liberty and SPEF at the slow, typical and fast corners (the kit's extraction rules for
@@ -124,44 +123,26 @@ judges B0.
 
 ## Open
 
-- Global routing still overflows: 7,746 tracks at the flow's layer adjustments (run 25; run 22:
-  20,418 with the higher met1 and met2 reserve). A tie cell for each load, the side-edge pins'
-  cells at the macros' corners and 80 um between the stack and the keep-out took the overflow
-  over the frame-buffer SRAMs from 3,122 to 646 tracks. What is left lies over the list RAM
-  (3,293) and the keep-out beside it (2,498): both its ports' readers lie west of it, and its
-  40 um channels to the north edge and the keep-out are dead ends. Turned upright (run 26) or
-  given 80 um channels at the cost of the band above the stack (run 27) it routed worse (8,778
-  and 10,406 tracks), and turned R270 its supply ring could not be reached from the met5 straps
-  (runs/r24_first_route.rst). The band between it and the stack, where the readout and the
-  list's readers meet, is what has to keep its height.
-- Detailed routing of run 25 came down from 93,191 to 40,202 violations in three passes of about
-  20 minutes and was stopped: three quarters are met1 shorts and spacing, after the met1 reserve
-  of global routing was lowered from 0.45 to 0.30 (commit b6595c9). The reserve and the overflow
-  have to be taken down together.
-- The core_clk tree spreads its registers' arrivals over 1.27 ns at the slow corner (6.19 to
-  7.46 ns, run 25). Four client-data registers on one late leaf ended 0.575 ns after the mean,
-  where 500 ps is allowed; the tree stage now moves such port registers to a leaf near the mean,
-  which left all within 0.195 ns of it (run 28). On global-route parasitics the clock network
-  delays reached 11 ns (run 25), against 7.8 ns or less on the placement estimate, so both
-  figures wait for the routed design.
-- Setup on global-route parasitics: -6.042 ns in run 25 at u_egress.frame_ones[17], with no
-  repair at that stage (it started at -8.449 ns in run 22 and had not finished after half an
-  hour); the flow repairs on the routed and extracted database instead.
-- Then detailed routing, GDS, the hand-off views (`make handoff`, written and tried only on an
-  unrouted database) and the whole sign-off run (`make signoff`), hold at the fast corner on
-  extracted parasitics, IR drop, DRC, LVS and antennas.
-- Of 3,978 hold buffers after the tree of run 20 (4,357 in run 25), at least 2,941 sit ahead of a scan input,
-  although the chains now link neighbours 19 um apart on average: adjacent flops on different
-  branches of the tree differ in arrival.
-- Gated clock branches that end up to 0.38 ns after the free registers (design review D9). After
-  the tree of run 16 the worst path before repair is still a clock gate's enable (-0.989 ns);
-  repair brings the design to +0.007 ns.
-- The rtl check passed on run 14's placed netlist, but the B0 trial saw the A0 configuration's
-  check fail on run 14's tree database (registers abort_word[1:0] and frame_solve_id[7] without a
-  partner). It has to be run again on the final netlist.
-- RTL freeze is not declared: the frame buffer was last changed for routing (commit 0c9ff83), and
-  routing may call for more.
-- The B0 stepping: the ECO stage has run only on run 14's tree database, without detailed
-  routing, where the readout enable gates cost 0.015 ns of WNS on placement parasitics
-  (runs/r14_b0_eco_trial.rst). Its routing, antenna repair and GDS, and B0's whole sign-off run,
-  wait for the routed A0 database.
+- Global routing overflows by 5,348 tracks (run 30), most of it over the middle column of the
+  frame-buffer stack and in its west column channel. Chains of repeaters carry write data from
+  selects placed in the stack's top channel down to registers in the channel between rows 0 and
+  1, and the only way down is the two 80 um column channels. The list RAM's dead-end channels
+  no longer have rows (run 30), which took most of the overflow over it and the keep-out away.
+- Detailed routing leaves its violations where global routing overflows: 2,316 after ten passes
+  (run 30), 5,168 after eight (run 29). DRC and LVS by the decks fail in the same places.
+- Antennas: the route stage repairs them only on a route without violations, so run 29 left 978
+  nets over the ratio.
+- The axi_clk tree: its registers arrived 5 ns after core_clk's at sign-off (run 29), which broke
+  hold from core_clk into u_regs by up to 1.702 ns at ff, and a long unbuffered net on the tree
+  gave one spare flop a clock slew of 816 ps. The axi_clk spare groups now take the grid sites
+  nearest the axi_clk registers (commit 4e5b476, all ten within 218 um of their centre), which
+  keeps that tree small.
+- Port skew: sign-off counts 83 port registers, 22 of them more than 500 ps from the mean
+  (0.875 ns, run 29), where the tree stage moves the 68 that it finds.
+- Slew: 425 pins over the limit at ss (run 29), on the long nets of the overflowed areas.
+- The timing ECO stage (`make eco`) and the B0 ECO have not run on a routed database, and
+  `make signoff` has not run from a clean checkout.
+- Hold repair after the tree adds over 4,000 buffers (4,256 in run 30). In run 20, 2,941 of its
+  3,978 sat ahead of a scan input, since adjacent flops on different branches of the tree differ
+  in arrival.
+- RTL freeze is not declared: the rtl check has to pass on a whole sign-off run's netlist first.
