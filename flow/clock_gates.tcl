@@ -172,12 +172,15 @@ proc tree_root_net {port} {
 }
 
 # One delay cell ahead of a pin, or ahead of every load of a net
+# Cells and nets get different base names. The tool numbers both from one counter, and with one
+# base name the 24 delay cells at axi_clk's root in run 31 gave a cell and a net the same name,
+# which no Verilog netlist can hold.
 proc insert_delay {cell location name {load_pin ""}} {
     if {$load_pin eq ""} {
-        insert_buffer -buffer_cell $cell -net $name -location $location -buffer_name ${name}_delay -net_name ${name}_delay
+        insert_buffer -buffer_cell $cell -net $name -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net
     } else {
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
-            -location $location -buffer_name ${name}_delay -net_name ${name}_delay
+            -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net
     }
 }
 

@@ -77,7 +77,7 @@ proc buffer_clock_port {port} {
         set x [expr {$inner_x + $fraction * ($centre_x - $inner_x)}]
         set y [expr {$inner_y + $fraction * ($centre_y - $inner_y)}]
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $net_name -location [list $x $y] \
-            -buffer_name ${port}_input_$step -net_name ${port}_input_$step
+            -buffer_name ${port}_input_$step -net_name ${port}_input_net_$step
     }
     puts "Clock: $port buffered in $steps steps over [format %.0f $distance] um"
 }

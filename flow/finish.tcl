@@ -11,6 +11,27 @@ set views $build/views
 # Filler
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
+
+# Nets named as cells
+# A Verilog module has one name space for nets and cells, so a net that shares a cell's name is
+# renamed. Run 31's tree had one such pair, and sign-off could not read its netlist.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $net rename ${name}_net$suffix
+    puts "Net $name renamed ${name}_net$suffix: a cell has its name"
+    incr renamed
+}
+puts "Nets renamed: $renamed"
+
 stage_done final
 
 # Netlist and constraints
