@@ -14,7 +14,7 @@ check_placement -verbose
 
 # Nets named as cells
 # A Verilog module has one name space for nets and cells, so a net that shares a cell's name is
-# renamed. Run 31's tree had one such pair, and sign-off could not read its netlist.
+# renamed. Run 31's tree had eight such pairs, and sign-off could not read its netlist.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
