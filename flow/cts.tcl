@@ -207,7 +207,8 @@ estimate_parasitics -placement
 # 0.2 ns. A port register more than 0.35 ns after the mean moves to the nearest leaf whose
 # registers arrive, on average, within 0.08 ns of the mean. On run 25's tree that moved the four
 # registers to a leaf 71 to 105 um away and brought the latest port register to 0.195 ns after
-# the mean; hold is repaired afterwards.
+# the mean; hold is repaired afterwards. Only ungated leaves serve: in run 31 five client-data
+# registers went to a leaf behind a clock gate, and the final netlist was no longer equivalent.
 proc move_late_port_registers {} {
     set block [ord::get_db_block]
     set late_limit 0.35
@@ -235,6 +236,9 @@ proc move_late_port_registers {} {
         set net [$block findNet $name]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        if {![ungated_leaf $net]} {
             continue
         }
         set leaf_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
