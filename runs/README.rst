@@ -47,4 +47,6 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  routes, 8 router passes)
 30     5bc7207   GDS (10 router passes;        -0.933    -13.06     +0.075     5,348      2,316     --          r29_first_gds.rst
                  sign-off lost)
+31     718bc13   sign-off (finish stage again  -3.926    -141.3     -0.354     5,125      2,409     1.58 mm2    r31_rebuild.rst
+                 at 2ed7a0e)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

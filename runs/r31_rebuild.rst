@@ -38,6 +38,14 @@ is 0.20 ns after core_clk's::
       axi_clk  spare flops      slow      20   6.726   6.752   6.765   0.040
 
 In run 29 the spare flops were spread over the die, and one of them saw a clock slew of 816 ps.
+The small tree is also short, so the stage's balancing against core_clk put 24 fine delay cells
+(clkbuf_2) in series at axi_clk's root, its limit, and still read the registers 0.573 ns early
+before the SRAM clock pins joined the core_clk tree::
+
+    Clock branches: axi_clk                                  24 delay cells, mean -0.573 ns from the free core_clk registers'
+
+A chain of coarse delay cells (clkdlybuf4s50) would do the same with fewer cells and less
+variation; the balancing uses them only for gated core_clk branches so far.
 
 Overflow over the stack
 -----------------------
@@ -91,3 +99,116 @@ What is left is shorts on met1 to met4 (598, 685, 623 and 152) and spacing on me
 (x = 1,920 to 2,400 um, up to 114 in a 120 um square), in its east column channel, at the list
 RAM's west channel and at the stack's east edge below the client pins. With violations left,
 the route stage skipped antenna repair, and check_antennas found 1,081 nets over the ratio.
+
+A netlist that could not be read
+--------------------------------
+
+The first sign-off run on run 31's database stopped seven checks (rtl, structure, equiv,
+crossings, gatesim, power, ir) at the same error, in Yosys reading the netlist that sign-off
+writes from the database::
+
+    final.v:350597: ERROR: Cannot add cell `\axi_clk_input_07234_delay7251' because a signal
+    with the same name was already created at final.v:106102.7-106102.36!
+
+The tree stage balances axi_clk against core_clk by putting delay cells at axi_clk's root, and
+gave each cell and its new net the same base name. The tool numbers both from one counter, so
+after 24 of them some nets had the names of other delay cells. Commit 2ed7a0e gives the tree
+stage's new nets base names of their own, and makes the finish stage rename any net that has a
+cell's name. Run 31's finish stage was run again with that script on the same routed database
+(8 nets renamed, no other change), and sign-off was started again. The first attempt was stopped
+after 17 checks had reported. Those that the netlist error did not stop (lock, design, size,
+bench, coverage, placement, antenna, mutants, grid, macros) gave the same results as the second.
+
+Sign-off
+--------
+
+The second whole run (`signoff run signoff/fecrx.toml -j 10 --record`, signoff 1.6d, 72 minutes,
+from a checkout of 25be4df on run 31's database) passed 17 checks::
+
+    PASS  lock, design, size, bench (16 of 16), structure, coverage, placement, grid, mutants,
+          parasitics, crossings, macros, corners, exceptions, constrained, sdc, goals
+    FAIL  gatesim      12 of 24 items passed
+    FAIL  equiv        5 of 6 items passed
+    ERROR power, ir    the workload test=workload,seed=6 fails on the final netlist
+    OPEN  rtl          5 of 6 items passed
+    OPEN  slack        58 of 69 items passed
+    OPEN  clocks       17 of 24 items passed
+    OPEN  electrical   10 of 28 items passed
+    OPEN  routing      4 of 14 items passed
+    OPEN  lvs          8 of 11 items passed
+    OPEN  drc          3 of 12 items passed
+    OPEN  antenna      1081 nets break an antenna rule
+    SIGNOFF FAIL fecrx (not signed off)
+
+The equivalence and gate-level failures have one cause, in the tree stage. It moves a port
+register that ends more than 0.35 ns after the mean to a nearby leaf whose registers arrive near
+the mean, and took any leaf driven by a clock buffer. Five client-data registers went to a leaf
+behind the clock gate of u_frame_buffer.writeback_read_active[8]::
+
+    fail registers: 5 of 25711 registers' next states differ from the synthesised netlist:
+         client_data[16], client_data[17], client_data[19], client_data[21], client_data[22]
+    fail final/test=gfec_random,seed=1: ... BENCH FAIL cycle 2112: client_data 9280ad38,
+         expected 92e0ad38 (frame 0 word 0)
+
+Every bench run passed on the synthesized netlist and failed on the final one, the rtl check
+found the same five registers, and the power and IR checks had no workload activity. The same
+gated leaf is the worst port register in the clock check (client_data[21], 0.880 ns after the
+mean at ss). Commit 99a1d1d lets the tree stage take only leaves that reach the clock port
+through buffers, as the SRAM clock pins' leaves already do. It has not been run.
+
+The worst setup path is the read select of macros 6 to 8 found above: the a222oi above the
+stack, 24 repeaters down the stack, and rd_data's nand4 in the channel between rows 0 and 1::
+
+     1    7.6267    0.6335    0.7684   15.0650 ^ _097098_/Y (sky130_fd_sc_hd__a222oi_1)
+     1   16.6428    0.1484    0.5035   15.5685 ^ wire3875/X (sky130_fd_sc_hd__buf_2)
+     ...
+     2   17.1799    0.0746    0.1857   20.8960 ^ wire3851/X (sky130_fd_sc_hd__buf_6)
+     1   15.3880    0.2177    0.2866   21.1826 v _109951_/Y (sky130_fd_sc_hd__nand4_4)
+
+Setup missed by 3.926 ns at ss (162 endpoints, 141.3 ns in all) in gfec and efec, and shift met
+with 3.07 ns. Hold missed by 0.848 ns at ss, 0.567 ns at tt and 0.354 ns at ff, on readout and
+write-back paths in the stack's channels (rd_data[5] to u_egress.fix_data[0][5]); the flow has
+not yet repaired timing on extracted parasitics.
+
+The axi_clk tree is now where it belongs. Against run 29, at ss:
+
+==============================================  ==============  ==============
+Figure                                          Run 29          Run 31
+==============================================  ==============  ==============
+axi_clk registers' mean arrival                 11.955 ns       6.664 ns
+core_clk registers' mean arrival                6.987 ns        6.847 ns
+Worst clock slew (tt)                           816 ps          189 ps
+Port skew (ss)                                  0.875 ns        0.880 ns
+Setup WNS (ss)                                  -8.301 ns       -3.926 ns
+Hold WNS (ff)                                   -1.702 ns       -0.354 ns
+Routing violations (router)                     5,168           2,409
+DRC violations (deck)                           5,763           4,322
+LVS shorts                                      15              3
+Wires on a frame-buffer SRAM's inner met1       645             7,621
+Wires on the list RAM's inner met1              11,599          69
+Antenna nets                                    978             1,081
+Cell area                                       1.577 mm2       1.576 mm2
+==============================================  ==============  ==============
+
+The worst clock slew is now u_bch_row_corrector.wb_old_data[17] at 189 ps, against 150. Of the
+deck's 4,322 violations, 2,996 are met3's minimum area (m3.6). About 1,700 of them lie in the
+west strip, away from any overflow, and some 200 along the macros' edges. Their cause has not
+been traced; the router's own checker reported none of them. The electrical check found 382 pins
+over the slew limit at ss (worst 6.84 ns on u_bch_row_corrector.frame_zeros[1]'s scan input) and
+108 over the capacitance limit, the worst on the list RAM's dout0 pins (369 fF against 27.56 fF).
+
+The project's own checks passed on this run's databases: the floorplan script (15 of 15 on
+global.odb), the four-state check of the synthesized netlist, and the scan shift through all 16
+chains. The clock report of the final tree and the hand-off views were not run.
+
+B0 ECO on the routed database
+-----------------------------
+
+`make b0` (FECRX_THREADS=4) ran the B0 ECO on run 31's database for the first time. It wired the
+eight-error readout with 22 of 30 spare gates and the stage-two status with 10, and took 97 nets
+to route again. Detailed routing then stopped at once::
+
+    [ERROR DRT-1231] Pin u_rs_syndrome.word_data\[11\]$_DFF_PN0_/RESET_B does not have access point
+
+That pin's net was not touched by the ECO. The ECO stage has to destroy the wires of such nets
+too and route again; until then B0 has no routed database.

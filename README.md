@@ -10,9 +10,9 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r30_final.png)
+![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r31_final.png)
 
-*The routed design of run 30 (commit 5bc7207), supplies hidden: the logic fills the west strip
+*The routed design of run 31 (commit 718bc13), supplies hidden: the logic fills the west strip
 and the band above the stack, and the wires down the stack run in its two column channels.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
@@ -22,38 +22,40 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 ## Status
 
 The design is not signed off, and the RTL is not frozen. The full design has been routed to GDS
-(runs 29 and 30), and the whole sign-off run has judged run 29's database: 20 of its 29 checks
-passed, and every miss stands in signoff/pending with its figure. What holds the rest back is
-routing congestion over the middle of the frame-buffer stack, the axi_clk tree, and the detailed
-router's violations where global routing overflows. The figures below name the run in
-[runs/](runs/README.rst) and the commit that gave them.
+three times (runs 29, 30 and 31), and the whole sign-off run has judged runs 29 and 31. Run 31
+was rebuilt from synthesis at commit 718bc13, with its finish stage run again at 2ed7a0e, and
+every miss of its sign-off run stands in signoff/pending with its figure. What holds the design
+back is routing over the middle of the frame-buffer stack, where the frame buffer's read and
+write-back selects and the egress cross the macros, and a tree-stage fault that moved five
+client-data registers onto a gated clock (fixed in commit 99a1d1d, not yet run). The figures
+below name the run in [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, commit 0c9ff83) | met |
-| GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, commit 0c9ff83) | met |
-| EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, commit 0c9ff83) | met |
-| Bench runs | all pass | 12 of 12 (CI rehearsal, commit ebbd7e7) | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (CI rehearsal, commit ebbd7e7) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (CI rehearsal, commit ebbd7e7) | met |
+| Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, sign-off of run 31) | met |
+| GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, sign-off of run 31) | met |
+| EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, sign-off of run 31) | met |
+| Bench runs | all pass | 16 of 16 on the RTL, 12 of 12 on the synthesized netlist, 0 of 12 on the final netlist (sign-off of run 31, five client-data registers on a gated clock) | open: gate level |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (sign-off of run 31) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of all, 90% in control (sign-off of run 31) | met |
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
 | Starting utilization | 45% | 48.9% at the floorplan with 100 and 80 um channels in the stack (run 25); 44.8% with 60 um channels (run 16) | above the target: channels widened for routing |
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%, 80 um above the stack's top channel; empty after global placement (run 25) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
-| Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances once the synthesis buffers are gone, farthest point 95.6 um (CI rehearsal, commit ebbd7e7) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -8.301 ns, TNS -209.1 ns at sign-off, extracted (run 29: list RAM port gates in its channel, which run 30's floorplan closes); -0.933 ns after the tree on placement parasitics (run 30) | open |
-| Hold at ff | no violation | -1.702 ns at ff and -5.070 ns at ss at sign-off, core_clk into the axi_clk registers (run 29) | open: axi_clk tree |
-| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.875 ns (22 of 83 port registers), clock slew 816 ps at tt on an axi_clk spare flop, axi_clk mean arrival 11.955 ns against 6.987 ns for core_clk at ss (run 29) | open |
-| Equivalence, structure, crossings, gate simulation | sign-off checks pass | pass on the final netlist (run 29) | met on run 29 |
-| RTL against netlist | sign-off's rtl check | failed on run 29's netlist (frame_solve_id[7] removed by synthesis); 6 of 6 items on that netlist after commit ab12857 | open: next whole run |
-| Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 16) | met at placement |
-| No unknown control output after reset | four-state simulation | none on the synthesized netlist (run 16) | met |
-| Signals on met1 to met4 | global route without overflow | 5,348 tracks over, 10.35 m of wire (run 30); 7,746 (run 25, routed in run 29) | open: routing |
-| Static IR drop | at most 3% per rail | 0.58% on VPWR, 0.53% on VGND, met5 straps fed at the block's edges (run 29) | met on run 29 |
-| DRC, LVS, antennas | clean | 5,168 routing violations after eight passes, 5,763 DRC, 15 shorts, 978 antenna nets (run 29); 2,316 routing violations after ten passes (run 30) | open |
-| B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; ECO stage with 22 and 10 spare gates passes equiv, rtl, frozen and structure on run 14's tree database, not yet run on a routed database | open |
+| Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances, farthest point 95.4 um, axi_clk's ten within 218 um of its registers (run 31) | met at placement |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -3.926 ns, TNS -141.3 ns at sign-off, extracted, the frame buffer's read select across the stack (run 31); -8.301 ns (run 29) | open |
+| Hold at ff | no violation | -0.354 ns at ff and -0.848 ns at ss at sign-off (run 31); -1.702 ns at ff (run 29) | open |
+| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.880 ns (client_data[21] on a gated leaf), clock slew 189 ps at tt, axi_clk mean arrival 6.664 ns against 6.847 ns for core_clk at ss (run 31); run 29: 0.875 ns, 816 ps, 11.955 ns against 6.987 ns | open |
+| Equivalence, structure, crossings, gate simulation | sign-off checks pass | structure and crossings pass; equiv finds five client-data registers changed and gate simulation fails on the final netlist (run 31, fixed in commit 99a1d1d, not yet run); all passed on run 29 | open |
+| RTL against netlist | sign-off's rtl check | 5 of 6 items, the same five registers (run 31); frame_solve_id[7] no longer differs | open |
+| Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 31) | met at placement |
+| No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (run 31) | met |
+| Signals on met1 to met4 | global route without overflow | 5,125 tracks over, 10.29 m of wire, 4,072 of them over the SRAMs (run 31); 5,348 (run 30) | open: routing |
+| Static IR drop | at most 3% per rail | 0.58% on VPWR, 0.53% on VGND, met5 straps fed at the block's edges (run 29); not measured on run 31 (no workload activity) | met on run 29 |
+| DRC, LVS, antennas | clean | 2,409 routing violations after ten passes, 4,322 DRC (2,996 of them met3 minimum area), 3 LVS shorts, 1,081 antenna nets (run 31) | open |
+| B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; on run 31's routed database the ECO wired the two changes with 22 and 10 spare gates and stopped in detailed routing (DRT-1231 on an untouched net) | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
 exceptions, taps) in CI.
@@ -88,8 +90,8 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases. It passed in 34 minutes at commit ebbd7e7 (clean clone, empty
-HOME, with a placement run beside it).
+base-layer comparison's cases. It passed in 35 minutes at commit 4e5b476 (clean clone, empty
+HOME, three threads).
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
@@ -106,8 +108,8 @@ The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make rou
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database (`HEATMAP="Placement Density"` adds that heat map to the picture).
 `make signoff` rebuilds the design to GDS, runs the whole sign-off and then the project's own
-checks. The stages through the GDS have run on the full design (runs 29 and 30), but
-`make signoff` has not run from a clean checkout. Each OpenROAD stage uses eight threads, or FECRX_THREADS where two
+checks. The stages through the GDS have run on the full design (runs 29 to 31), but
+`make signoff` has not run as one command from a clean checkout. Each OpenROAD stage uses eight threads, or FECRX_THREADS where two
 runs share the machine; the runs table's records say which.
 `make handoff` builds the hand-off views of A0 and B0 in build/handoff: GDS, abstract LEF,
 netlist, Liberty and SPEF at the slow, typical and fast corners (the kit's extraction rules for
@@ -123,26 +125,32 @@ judges B0.
 
 ## Open
 
-- Global routing overflows by 5,348 tracks (run 30), most of it over the middle column of the
-  frame-buffer stack and in its west column channel. Chains of repeaters carry write data from
-  selects placed in the stack's top channel down to registers in the channel between rows 0 and
-  1, and the only way down is the two 80 um column channels. The list RAM's dead-end channels
-  no longer have rows (run 30), which took most of the overflow over it and the keep-out away.
-- Detailed routing leaves its violations where global routing overflows: 2,316 after ten passes
-  (run 30), 5,168 after eight (run 29). DRC and LVS by the decks fail in the same places.
-- Antennas: the route stage repairs them only on a route without violations, so run 29 left 978
-  nets over the ratio.
-- The axi_clk tree: its registers arrived 5 ns after core_clk's at sign-off (run 29), which broke
-  hold from core_clk into u_regs by up to 1.702 ns at ff, and a long unbuffered net on the tree
-  gave one spare flop a clock slew of 816 ps. The axi_clk spare groups now take the grid sites
-  nearest the axi_clk registers (commit 4e5b476, all ten within 218 um of their centre), which
-  keeps that tree small.
-- Port skew: sign-off counts 83 port registers, 22 of them more than 500 ps from the mean
-  (0.875 ns, run 29), where the tree stage moves the 68 that it finds.
-- Slew: 425 pins over the limit at ss (run 29), on the long nets of the overflowed areas.
-- The timing ECO stage (`make eco`) and the B0 ECO have not run on a routed database, and
-  `make signoff` has not run from a clean checkout.
-- Hold repair after the tree adds over 4,000 buffers (4,256 in run 30). In run 20, 2,941 of its
+- The tree stage moved five client-data registers onto a leaf behind a clock gate (run 31), which
+  broke equivalence, the gate-level bench, power and IR drop, and gave the worst port skew
+  (0.880 ns). Commit 99a1d1d takes only ungated leaves; it needs a run from the tree stage on.
+- Routing over the frame-buffer stack. Global routing overflows by 5,125 tracks (run 31), four
+  fifths of them over the SRAMs themselves. The frame buffer's read select of macros 6 to 8 runs
+  down the stack to rd_data in the channel between rows 0 and 1 (the worst setup path, -3.926 ns),
+  the write-back select of macros 0 to 2 runs up it, and the egress follows rd_data into the
+  stack's channels. The selects' last gate and register belong on the side of their loads, with
+  one signal a bit across the stack, which needs a boundary in the frame buffer that synthesis
+  keeps (runs/r31_rebuild.rst).
+- Detailed routing leaves its violations where global routing overflows: 2,409 after ten passes
+  (run 31). DRC and LVS by the decks fail in the same places, and also on 2,996 met3
+  minimum-area shapes spread over the logic, whose cause has not been traced.
+- Antennas: the route stage repairs them only on a route without violations (1,081 nets, run 31).
+- Hold (-0.354 ns at ff) and setup have not been repaired on extracted parasitics. The timing ECO
+  stage (`make eco`) has not run on a routed database.
+- The axi_clk tree is balanced by a chain of 24 fine delay cells at its root, the loop's limit.
+- Slew and capacitance: 382 pins over the slew limit at ss and 108 over the capacitance limit,
+  the worst on the list RAM's read data (run 31).
+- The B0 ECO on the routed database stopped in detailed routing at DRT-1231 on a net it had not
+  touched (run 31), so B0 has no routed database and no sign-off run.
+- `make signoff` has not run as one command from a clean checkout. Run 31 ran its stages from a
+  clean checkout one by one, with the router capped at ten passes and without the hand-off views
+  and the final clock report.
+- Hold repair after the tree adds over 4,000 buffers (4,349 in run 31). In run 20, 2,941 of its
   3,978 sat ahead of a scan input, since adjacent flops on different branches of the tree differ
   in arrival.
-- RTL freeze is not declared: the rtl check has to pass on a whole sign-off run's netlist first.
+- RTL freeze is not declared: the read and write-back selects of the frame buffer may need a
+  change for routing.
