@@ -103,7 +103,8 @@ The detailed router took 1 h 15 min for ten passes::
 and ended at 2,316, against 5,168 in run 29 after eight passes. They lie at the list RAM's west
 channel and over the stack's middle column, where global routing had overflowed.
 
-The finish stage placed 299,831 fill cells and wrote a GDS of 206.5 MB. The whole sign-off run
+The finish stage placed 299,831 fill cells and wrote a GDS of 206.5 MB (layout picture:
+runs/r30_final.png). The whole sign-off run
 (`signoff run signoff/fecrx.toml -j 11 --record`, commit 4e5b476 on run 30's database) had passed
 lock, design, size, bench, structure, coverage and crossings when the machine that held the build
 folder was replaced. Its other results, the databases and the logs were lost with it, so run 30
