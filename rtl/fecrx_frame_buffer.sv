@@ -1,7 +1,8 @@
 // Ring of 4,608 words in nine macros, word address = 9 * macro row + macro. Port 0 takes the line
 // write every cycle and the whole write-back, port 1 takes only the readout. A readout request
-// passes a per-macro address register, the macro, a capture flop beside port 1 and a 9:1 select
-// register. A write-back is read on port 0 and written back on port 0 two cycles later from a
+// passes a per-macro address register, the macro, a capture flop beside port 1, a select register
+// in each of the two channels that hold port 1 captures, and the read data register, which ORs
+// the two. A write-back is read on port 0 and written back on port 0 two cycles later from a
 // capture flop beside port 0, so it is accepted only when both port 0 slots are free.
 module fecrx_frame_buffer
   import fecrx_pkg::*;
@@ -353,9 +354,29 @@ module fecrx_frame_buffer
   end
 
   // Select registers
+  // The readout select is registered in each channel, and rd_data a cycle later, so that the
+  // 32 bits of the lower part cross the stack as register-to-register paths with a whole cycle,
+  // to the read data register beside the egress above the stack. In run 31 the upper part's select
+  // ran down the stack to rd_data in the lower channel and missed setup by 3.9 ns at ss.
+  logic        readout4_valid;
+  logic [31:0] readout_lower_data;
+  logic [31:0] readout_upper_data;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      readout4_valid <= 1'b0;
+    end else begin
+      readout4_valid <= readout3_valid;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (readout3_valid) begin
-      rd_data <= readout_lower | readout_upper;
+      readout_lower_data <= readout_lower;
+      readout_upper_data <= readout_upper;
+    end
+    if (readout4_valid) begin
+      rd_data <= readout_lower_data | readout_upper_data;
     end
     if (wb3_valid) begin
       wb_old_data <= writeback_lower | writeback_upper;

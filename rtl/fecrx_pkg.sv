@@ -9,11 +9,11 @@ package fecrx_pkg;
   localparam int LATENCY_GFEC     = 2048;
   localparam int LATENCY_EFEC     = 4544;
   // frame_buffer read request cycle to read data cycle
-  localparam int BUFFER_READ_LATENCY = 4;
+  localparam int BUFFER_READ_LATENCY = 5;
   // list_ram read request cycle to read data cycle
   localparam int LIST_READ_LATENCY   = 2;
   // readout bus cycle to correction mask cycle
-  localparam int CORRECTION_LATENCY  = 2;
+  localparam int CORRECTION_LATENCY  = 1;
   // cycles after a whole frame's last word on the frame bus
   localparam int STAGE_TWO_SOLVE_START = 400;
 

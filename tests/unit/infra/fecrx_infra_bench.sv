@@ -315,11 +315,42 @@ module fecrx_infra_bench;
     return shown[0];
   endfunction
 
+  // Readout view CORRECTION_LATENCY - 1 cycles late; the stand-in's mask register adds the last
+  // cycle, so the mask meets its data word at the client register.
+  logic        ro_late_valid [CORRECTION_LATENCY];
+  logic [11:0] ro_late_word [CORRECTION_LATENCY];
+  logic        ro_late_mode [CORRECTION_LATENCY];
+  logic        ro_late_tag [CORRECTION_LATENCY];
+  logic        ro_late_last [CORRECTION_LATENCY];
   logic        ro1_valid;
   logic [11:0] ro1_word;
   logic        ro1_mode;
   logic        ro1_tag;
   logic        ro1_last;
+
+  always_comb begin
+    ro_late_valid[0] = ro_valid;
+    ro_late_word[0] = ro_word;
+    ro_late_mode[0] = ro_mode;
+    ro_late_tag[0] = ro_tag;
+    ro_late_last[0] = ro_last;
+  end
+
+  for (genvar s = 1; s < CORRECTION_LATENCY; s++) begin : g_ro_late
+    always @(posedge core_clk) begin
+      ro_late_valid[s] <= ro_late_valid[s-1];
+      ro_late_word[s] <= ro_late_word[s-1];
+      ro_late_mode[s] <= ro_late_mode[s-1];
+      ro_late_tag[s] <= ro_late_tag[s-1];
+      ro_late_last[s] <= ro_late_last[s-1];
+    end
+  end
+
+  assign ro1_valid = ro_late_valid[CORRECTION_LATENCY-1];
+  assign ro1_word = ro_late_word[CORRECTION_LATENCY-1];
+  assign ro1_mode = ro_late_mode[CORRECTION_LATENCY-1];
+  assign ro1_tag = ro_late_tag[CORRECTION_LATENCY-1];
+  assign ro1_last = ro_late_last[CORRECTION_LATENCY-1];
 
   // Cycle k starts at the rising edge at 12 k ns
   function automatic int current_cycle();
@@ -427,12 +458,7 @@ module fecrx_infra_bench;
       first_line_start = cycle;
     end
 
-    // Corrector stand-in: mask two cycles after the readout data view
-    ro1_valid <= ro_valid;
-    ro1_word <= ro_word;
-    ro1_mode <= ro_mode;
-    ro1_tag <= ro_tag;
-    ro1_last <= ro_last;
+    // Corrector stand-in: mask CORRECTION_LATENCY cycles after the readout data view
     rs_fix_mask <= (ro1_valid && !ro1_mode) ? fix_pattern(1'b0, int'(ro1_word)) : 32'h0;
     s2_fix_mask <= (ro1_valid && ro1_mode) ? fix_pattern(1'b1, int'(ro1_word)) : 32'h0;
     rs_uncorrectable_pulse <= ro1_valid && !ro1_mode && ro1_tag && (ro1_word == 12'd1000 || ro1_word == 12'd3000);
