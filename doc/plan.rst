@@ -346,7 +346,12 @@ row:
   (288 nets). It now reads and writes on port 0 (Memories).
 - The readout and write-back selects. Each bit of rd_data and wb_old_data selects among nine
   capture registers in two channels, and in run 14 the placer put a part of each select in the
-  upper inner channel, between them.
+  upper inner channel, between them. In run 31 the select of macros 6 to 8 ran down the stack
+  to rd_data in the lower channel through 24 repeaters and missed setup by 3.9 ns. The readout
+  select is now registered in each of its two channels, and rd_data takes the OR of the two a
+  cycle later beside the egress, so the crossing has a whole cycle. The buffer's read latency is
+  five cycles, and the correction masks arrive one cycle after the data view, so the client
+  latency is unchanged.
 - The line data, line row and write-back flips and rows, which go to the write pins of all nine
   macros, in the south and the upper inner channel.
 
