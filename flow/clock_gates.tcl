@@ -195,10 +195,11 @@ proc axi_root_delay {cell microns} {
 }
 
 # axi_clk's root comes first, since it moves every branch below it. Its first cell takes the
-# tree's load and is a strong buffer; the ones ahead of it drive a single input and are fine
-# cells, since a coarse one there overshot by 0.46 ns in run 12. Then each pass
-# gives every early gate one coarse delay cell while it is early by more than coarse_ns, else one
-# fine cell.
+# tree's load and is a strong buffer. The ones ahead of it drive a single input: a coarse cell
+# while the root is early by more than coarse_ns, then fine cells. Run 12 overshot by 0.46 ns
+# with a coarse cell chosen without that bound, and run 31, with fine cells only, stopped at the
+# limit of 24 while still 0.57 ns early. Then each pass gives every early gate one coarse delay
+# cell while it is early by more than coarse_ns, else one fine cell.
 proc balance_clock_branches {tolerance coarse_cell coarse_ns fine_cell root_cell} {
     set block [ord::get_db_block]
     set microns [expr {double([$block getDbUnitsPerMicron])}]
@@ -221,7 +222,13 @@ proc balance_clock_branches {tolerance coarse_cell coarse_ns fine_cell root_cell
         if {$early <= $tolerance} {
             break
         }
-        set cell [expr {$step == 0 ? $root_cell : $fine_cell}]
+        if {$step == 0} {
+            set cell $root_cell
+        } elseif {$early > $coarse_ns} {
+            set cell $coarse_cell
+        } else {
+            set cell $fine_cell
+        }
         axi_root_delay $cell $microns
         dict incr inserted axi_clk
         estimate_parasitics -placement
