@@ -38,13 +38,16 @@ stage_done final
 write_netlist $views/fecrx.v
 write_sdc -no_timestamp $views/fecrx.sdc
 
-# Parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/fecrx.spef
-
 # Abstract
 write_abstract_lef -bloat_occupied_layers $views/fecrx.lef
 
 # GDS
 write_gds $build
+
+# Parasitics
+# Extraction orders every wire again and drops the router's patch rectangles, which bring short
+# met1, met3 and met4 shapes up to the minimum area. It therefore runs after the GDS is written,
+# and nothing is saved from the database after it.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/fecrx.spef
