@@ -349,16 +349,71 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 
+# Detailed routing with access retries
+# On the A0 database the router can stop with DRT-1231 (a pin without an access point) on a net
+# that the ECO never touched. Each net named loses its wires as well, inside an incremental global
+# route so that it keeps its guides, and the route is run again while new pins are named.
+set retry_limit 4
+proc detailed_route_with_retries {arguments} {
+    global block retry_limit
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$arguments} message options]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins {}
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+            lappend pins $pin
+        }
+        set pins [lsort -unique $pins]
+        if {$message ne "DRT-1231" || ![llength $pins]} {
+            return -options $options $message
+        }
+        if {$attempt == $retry_limit} {
+            error "B0 ECO: DRT-1231 in each of $attempt detailed routes, last on [join $pins {, }]"
+        }
+
+        global_route -start_incremental
+        set nets {}
+        foreach pin $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> owner terminal
+            if {$owner eq "PIN"} {
+                set term [$block findBTerm $terminal]
+            } elseif {[set inst [$block findInst $owner]] ne "NULL"} {
+                set term [$inst findITerm $terminal]
+            } else {
+                set term NULL
+            }
+            if {$term eq "NULL"} {
+                error "B0 ECO: no pin $pin in the database"
+            }
+            set net [$term getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend nets [$net getName]
+            }
+        }
+        global_route -end_incremental
+        if {![llength $nets]} {
+            error "B0 ECO: DRT-1231 again on [join $pins {, }], whose nets have no wires left"
+        }
+        puts "B0 ECO: detailed route $attempt stopped with DRT-1231 on [join $pins {, }]"
+        puts "B0 ECO: wires destroyed on [join $nets {, }]"
+    }
+}
+
 set route_arguments [list \
     -output_drc $out/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+detailed_route_with_retries $route_arguments
 
 for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas -report_file $out/eco_antennas.rpt]} {
         break
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 2 -ratio_margin 30
-    detailed_route {*}$route_arguments
+    detailed_route_with_retries $route_arguments
 }
 check_antennas -report_file $out/eco_antennas.rpt
 if {![design_is_routed]} {
