@@ -31,7 +31,7 @@ INPUTS_cts := flow/cts.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/scan_
 INPUTS_grt := flow/grt.tcl flow/layer_adjustments.tcl flow/reports.tcl $(SETUP) $(SDC)
 INPUTS_route := flow/route.tcl $(SETUP) $(SDC)
 INPUTS_final := flow/finish.tcl $(SETUP) $(SDC)
-INPUTS_eco := flow/eco.tcl flow/reports.tcl $(SETUP) $(SDC)
+INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/reports.tcl $(SETUP) $(SDC)
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -88,11 +88,13 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.hash
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.hash
-	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
-
-$(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.hash
+# The timing ECO runs on the routed database, ahead of filler and GDS.
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.hash
+	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.hash
+	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
 # B0 stepping: the A0 RTL and testbench with the patches of eco/ applied to a copy, and a design
 # file that points at the copy and names the B0 bench runs

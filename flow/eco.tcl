@@ -1,13 +1,10 @@
 # Timing ECO on the routed database
 # Setup and hold are repaired on extracted parasitics; only new and resized cells move, and only
-# the nets whose pins changed are routed again.
+# the nets whose pins changed are routed again. The finish stage reads its database.
 
 source flow/setup.tcl
 source flow/reports.tcl
-read_timing
-read_db $build/final.odb
-set_wire_estimates
-set_layers
+load_stage route
 set ::clock_tree_built 1
 read_constraints
 free_test_inputs
@@ -16,17 +13,13 @@ apply_dont_use
 set block [ord::get_db_block]
 
 # Parasitics
-# The sign-off run's extraction where it exists, else the flow's own nominal one at both corners.
-set signoff_parasitics build/signoff-full/parasitics
+# The rules have one nominal set, read at both corners. The flow's wire estimates put the slow
+# and fast corners 5% either side of it, which the repair margins below cover.
 foreach corner {slow fast} {
-    set spef $signoff_parasitics/$corner.spef
-    if {![file exists $spef]} {
-        set spef $build/views/fecrx.spef
-    }
-    puts "ECO: $spef at corner $corner"
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $build/route.spef
 }
 report_timing_summary slow
+report_timing_summary fast
 
 proc net_pins {} {
     set pins [dict create]
@@ -44,7 +37,6 @@ proc net_pins {} {
     return $pins
 }
 
-remove_fillers
 set before [net_pins]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -52,9 +44,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 0.03 -max_utilization 75
+# The routed database keeps global routing's overflow over the stack, so the incremental router
+# must accept congestion, or hold repair stops at its first buffer (GRT-0232, run 31).
+global_route -start_incremental -allow_congestion
+# Setup by sizing and pin swaps only. Rebuffering a routed net reads its global route, and on
+# run 31's database that stopped at a buffer of its own (RSZ-0074, found route to 1 pins).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
 
 # Legalize the new and resized cells only
 set locked {}
@@ -87,23 +84,66 @@ dict for {name pins} $after {
     incr rerouted
 }
 puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_eco.rpt
 
-set route_arguments [list \
-    -output_drc $build/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+# Pins that lose their access points
+# On a routed database the router can stop on a pin of a net that the repair never touched
+# (DRT-1231). The error names only its code, so the pin is read from the stage's log; the nets
+# on that pin's cell lose their wires too and the route is run again.
+proc route_again {arguments log} {
+    set block [ord::get_db_block]
+    set seen {}
+    for {set round 0} {$round < 5} {incr round} {
+        if {![catch {detailed_route {*}$arguments} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set stream [open $log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+        close $stream
+        set fresh 0
+        foreach {match pin} $pins {
+            if {$pin in $seen} {
+                continue
+            }
+            lappend seen $pin
+            incr fresh
+            set name [string map {\\ {}} $pin]
+            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 on $name, whose cell is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    puts "ECO: [$net getName] routed again for $name"
+                }
+            }
+        }
+        if {$fresh == 0} {
+            error "DRT-1231 without a new pin in $log"
+        }
+    }
+    error "detailed_route still stops on pin access after five rounds"
+}
 
-# Rerouted long nets can break the antenna rule again.
+# The router also works every violation that the route stage left, so its passes are capped as
+# there, and antennas are repaired only on a clean route.
+set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 20}]
+set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
+route_again $route_arguments $build/eco.log
+
 for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas -report_file $build/eco_antennas.rpt]} {
+    if {([file exists $build/eco_drc.rpt] && [file size $build/eco_drc.rpt] > 0) || ![check_antennas -report_file $build/eco_antennas.rpt]} {
         break
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
-    detailed_route {*}$route_arguments
+    route_again $route_arguments $build/eco.log
 }
 
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
 estimate_parasitics -global_routing
 report_timing_summary slow
 stage_done eco

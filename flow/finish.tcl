@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/export.tcl
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 
