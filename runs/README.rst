@@ -49,6 +49,8 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  sign-off lost)
 31     718bc13   sign-off (finish stage again  -3.926    -141.3     -0.354     5,125      2,409     1.58 mm2    r31_rebuild.rst
                  at 2ed7a0e)
+32     c55f4bb   sign-off (run 31's global     -4.075    -140.2     -0.325     5,135      2,182     1.58 mm2    r32_ungated_ports.rst
+                 placement, finish a7c396b)
 33     5384b71   global route (trial beside    -2.155    -141.2     -1.003     8,236      --        --          r33_readout_registers.rst
-                 run 32; global-route figures)
+                 run 32)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
