@@ -39,7 +39,13 @@ Sign-off
 --------
 
 `signoff run signoff/fecrx.toml -j 10 --record` (signoff 1.6d) on run 32, from a checkout of
-c55f4bb with a7c396b's finish stage. The equivalence, RTL, gate-simulation, power and IR checks
+c55f4bb with a7c396b's finish stage, took 85 minutes, the deck's DRC ending last. The
+verdict line::
+
+    SIGNOFF FAIL fecrx (not signed off): 17 passed; failed: gatesim, equiv, rtl, power, ir; open:
+    routing, antenna, drc, lvs, slack, clocks, electrical
+
+The equivalence, RTL, gate-simulation, power and IR checks
 now pass their own items. Each reports FAIL only because signoff/pending of c55f4bb still lists
 it ("nothing fails under the pending row: remove the row"), and those rows are removed here.
 
@@ -48,8 +54,8 @@ Check              Run 31                                      Run 32
 =================  ==========================================  ==========================================
 equiv, rtl         five client_data registers differ           pass (pending row left over)
 gatesim            0 of 12 on the final netlist                24 of 24 (pending row left over)
-power, ir          no activity on the final netlist            pass; IR drop 9.25 mV on VPWR, 9.19 mV
-                                                               on VGND (0.51% of 1.8 V)
+power, ir          no activity on the final netlist            pass; 222.4 mW; IR drop 9.25 mV on VPWR,
+                                                               9.19 mV on VGND (0.51% of 1.8 V)
 setup, ss          -3.926 ns, TNS -141.3 ns                    -4.075 ns, TNS -140.2 ns, 163 endpoints
                                                                (readout3_macro[2] to rd_data[17])
 hold               -0.848 ss, -0.354 ff                        -0.739 ss (writeback_read_enable[4] to
@@ -63,6 +69,8 @@ capacitance        108 pins, list RAM dout0 369 fF             106 pins, list RA
 routing shorts     156                                         137
 LVS                3 shorts; 7,621 and 69 macro-edge faults    4 shorts; 8,787 and 286 macro-edge faults
 antennas           1,081 nets                                  1,078 nets
+DRC by the deck    4,322 (m3.6 2,996, m2.2 687, m1.2 485)      1,962 (m2.2 922, m1.2 872, m3.2 72,
+                                                               m1.7 52; m3.6 0)
 =================  ==========================================  ==========================================
 
 The client_data port registers now sit on an ungated leaf, but their leaf arrives 0.77 ns after
@@ -70,6 +78,11 @@ the core_clk mean at ss and with 213 ps of clock slew at tt. They lie at the eas
 (x = 3,220 um); why their leaf is late was not traced. The setup and routing classes are those of
 run 31: the readout select across the stack (run 33 takes it out of the timing report), and
 global routing's overflow over the stack.
+
+The project's own checks on run 32 passed: the floorplan script (15 of 15), the four-state check
+(no control output unknown in 392 cycles) and the scan shift through all 16 chains. The flow's
+clock report of the final database (estimated parasitics) gives core_clk registers a mean of
+7.219 ns at ss with a spread of 2.340 ns, and axi_clk registers 7.240 ns.
 
 Not run on run 32: the timing ECO (flow/eco.tcl, trial on run 31's database in its commit
 message), the B0 ECO, and the hand-off views.

@@ -10,9 +10,9 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), with a metal-only B0
 stepping to follow.
 
-![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r31_final.png)
+![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r32_final.png)
 
-*The routed design of run 31 (commit 718bc13), supplies hidden: the logic fills the west strip
+*The routed design of run 32 (commit c55f4bb), supplies hidden: the logic fills the west strip
 and the band above the stack, and the wires down the stack run in its two column channels.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
@@ -22,22 +22,26 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 ## Status
 
 The design is not signed off, and the RTL is not frozen. The full design has been routed to GDS
-three times (runs 29, 30 and 31), and the whole sign-off run has judged runs 29 and 31. Run 31
-was rebuilt from synthesis at commit 718bc13, with its finish stage run again at 2ed7a0e, and
-every miss of its sign-off run stands in signoff/pending with its figure. What holds the design
-back is routing over the middle of the frame-buffer stack, where the frame buffer's read and
-write-back selects and the egress cross the macros, and a tree-stage fault that moved five
-client-data registers onto a gated clock (fixed in commit 99a1d1d, not yet run). The figures
-below name the run in [runs/](runs/README.rst) and the commit that gave them.
+four times (runs 29 to 32), and the whole sign-off run has judged runs 29, 31 and 32. Run 32 is
+commit c55f4bb built from run 31's global placement in a clean checkout, with the finish stage of
+a7c396b, and every miss of its sign-off run stands in signoff/pending with its figure. What
+holds the design back is routing over the middle of the frame-buffer stack, where the frame
+buffer's read and write-back selects, its address and write-data fan-out and the egress cross
+the macros. Run 33 (commit 5384b71, global route only) registers the readout select in each
+channel, which takes rd_data out of the worst paths but raised the overflow. Commits after
+c55f4bb that no routed run has used yet: the readout registers (5384b71), coarse delay cells at
+axi_clk's root (84465e0), the timing ECO between the route and finish stages (1d643ee) and the
+B0 ECO's retry after DRT-1231 (92c9213). The figures below name the run in
+[runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, sign-off of run 31) | met |
-| GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, sign-off of run 31) | met |
-| EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, sign-off of run 31) | met |
-| Bench runs | all pass | 16 of 16 on the RTL, 12 of 12 on the synthesized netlist, 0 of 12 on the final netlist (sign-off of run 31, five client-data registers on a gated clock) | open: gate level |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches (sign-off of run 31) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of all, 90% in control (sign-off of run 31) | met |
+| Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, sign-off of run 32) | met |
+| GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, sign-off of run 32; also with 5384b71's readout registers) | met |
+| EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, sign-off of run 32; also with 5384b71) | met |
+| Bench runs | all pass | 16 of 16 on the RTL, 12 of 12 on the synthesized netlist and 12 of 12 on the final netlist (sign-off of run 32) | met |
+| Line and branch coverage | at least 90% | coverage check passes (sign-off of run 32; 99.2% lines, 98.2% branches in run 31) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of all, 90% in control (sign-off of run 32, and of 5384b71 alone) | met |
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
@@ -45,17 +49,17 @@ below name the run in [runs/](runs/README.rst) and the commit that gave them.
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%, 80 um above the stack's top channel; empty after global placement (run 25) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances, farthest point 95.4 um, axi_clk's ten within 218 um of its registers (run 31) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -3.926 ns, TNS -141.3 ns at sign-off, extracted, the frame buffer's read select across the stack (run 31); -8.301 ns (run 29) | open |
-| Hold at ff | no violation | -0.354 ns at ff and -0.848 ns at ss at sign-off (run 31); -1.702 ns at ff (run 29) | open |
-| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.880 ns (client_data[21] on a gated leaf), clock slew 189 ps at tt, axi_clk mean arrival 6.664 ns against 6.847 ns for core_clk at ss (run 31); run 29: 0.875 ns, 816 ps, 11.955 ns against 6.987 ns | open |
-| Equivalence, structure, crossings, gate simulation | sign-off checks pass | structure and crossings pass; equiv finds five client-data registers changed and gate simulation fails on the final netlist (run 31, fixed in commit 99a1d1d, not yet run); all passed on run 29 | open |
-| RTL against netlist | sign-off's rtl check | 5 of 6 items, the same five registers (run 31); frame_solve_id[7] no longer differs | open |
-| Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 31) | met at placement |
-| No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (run 31) | met |
-| Signals on met1 to met4 | global route without overflow | 5,125 tracks over, 10.29 m of wire, 4,072 of them over the SRAMs (run 31); 5,348 (run 30) | open: routing |
-| Static IR drop | at most 3% per rail | 0.58% on VPWR, 0.53% on VGND, met5 straps fed at the block's edges (run 29); not measured on run 31 (no workload activity) | met on run 29 |
-| DRC, LVS, antennas | clean | 2,409 routing violations after ten passes, 4,322 DRC (2,996 of them met3 minimum area), 3 LVS shorts, 1,081 antenna nets (run 31) | open |
-| B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; on run 31's routed database the ECO wired the two changes with 22 and 10 spare gates and stopped in detailed routing (DRT-1231 on an untouched net) | open |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -4.075 ns, TNS -140.2 ns, 163 endpoints at sign-off, the frame buffer's read select across the stack (run 32); -3.926 ns (run 31); run 33 at global route: -2.155 ns without the rd_data paths | open |
+| Hold at ff | no violation | -0.325 ns at ff, -0.476 ns at tt, -0.739 ns at ss at sign-off (run 32); -0.354 ns at ff (run 31) | open |
+| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.765 ns (client_data[0], 35 of 83 port registers over), clock slew 213 ps at tt (client_data[17]) (run 32); run 31: 0.880 ns, 189 ps, axi_clk mean arrival 6.664 ns against 6.847 ns for core_clk at ss | open |
+| Equivalence, structure, crossings, gate simulation | sign-off checks pass | structure, crossings, equiv and gate simulation pass their items (run 32; equiv and gatesim report FAIL only for the pending rows that c55f4bb still listed, removed since) | met |
+| RTL against netlist | sign-off's rtl check | passes its items (run 32; FAIL only for the pending row left over) | met |
+| Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 32) | met at placement |
+| No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (run 32) | met |
+| Signals on met1 to met4 | global route without overflow | 5,135 tracks over, 4,071 of them over the SRAMs (run 32); 8,236 with the readout registers (run 33) | open: routing |
+| Static IR drop | at most 3% per rail | 9.25 mV (0.51%) on VPWR, 9.19 mV (0.51%) on VGND, met5 straps fed at the block's edges, 222.4 mW from the bench workload (sign-off of run 32) | met |
+| DRC, LVS, antennas | clean | 2,182 routing violations after ten passes, 1,962 DRC by the deck (no met3 minimum-area item), 4 LVS shorts, 1,078 antenna nets (run 32); run 31: 4,322 DRC, 2,996 of them met3 minimum area from patches dropped by the finish stage (fixed in a7c396b) | open |
+| B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; on run 31's routed database the ECO wired the two changes with 22 and 10 spare gates; after DRT-1231 the router's retry worked the whole design again and was stopped after 2 h 34 min (92c9213) | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
 exceptions, taps) in CI.
@@ -103,12 +107,13 @@ daba844) the comparison with itself passed in 72 s with a peak of 515 MiB reside
 copy in which one flop was moved by one site it failed on 16 layers in 114 s with a peak of
 593 MiB.
 
-The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make route` and
-`make final`, each saving its database in build/flow and redone only when its inputs change.
+The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make route`, `make eco`
+(the timing ECO on the routed database) and `make final`, each saving its database in build/flow
+and redone only when its inputs change.
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database (`HEATMAP="Placement Density"` adds that heat map to the picture).
 `make signoff` rebuilds the design to GDS, runs the whole sign-off and then the project's own
-checks. The stages through the GDS have run on the full design (runs 29 to 31), but
+checks. The stages through the GDS have run on the full design (runs 29 to 32), but
 `make signoff` has not run as one command from a clean checkout. Each OpenROAD stage uses eight threads, or FECRX_THREADS where two
 runs share the machine; the runs table's records say which.
 `make handoff` builds the hand-off views of A0 and B0 in build/handoff: GDS, abstract LEF,
@@ -125,32 +130,39 @@ judges B0.
 
 ## Open
 
-- The tree stage moved five client-data registers onto a leaf behind a clock gate (run 31), which
-  broke equivalence, the gate-level bench, power and IR drop, and gave the worst port skew
-  (0.880 ns). Commit 99a1d1d takes only ungated leaves; it needs a run from the tree stage on.
-- Routing over the frame-buffer stack. Global routing overflows by 5,125 tracks (run 31), four
-  fifths of them over the SRAMs themselves. The frame buffer's read select of macros 6 to 8 runs
-  down the stack to rd_data in the channel between rows 0 and 1 (the worst setup path, -3.926 ns),
-  the write-back select of macros 0 to 2 runs up it, and the egress follows rd_data into the
-  stack's channels. The selects' last gate and register belong on the side of their loads, with
-  one signal a bit across the stack, which needs a boundary in the frame buffer that synthesis
-  keeps (runs/r31_rebuild.rst).
-- Detailed routing leaves its violations where global routing overflows: 2,409 after ten passes
-  (run 31). DRC and LVS by the decks fail in the same places, and also on 2,996 met3
-  minimum-area shapes spread over the logic, whose cause has not been traced.
-- Antennas: the route stage repairs them only on a route without violations (1,081 nets, run 31).
-- Hold (-0.354 ns at ff) and setup have not been repaired on extracted parasitics. The timing ECO
-  stage (`make eco`) has not run on a routed database.
-- The axi_clk tree is balanced by a chain of 24 fine delay cells at its root, the loop's limit.
-- Slew and capacitance: 382 pins over the slew limit at ss and 108 over the capacitance limit,
-  the worst on the list RAM's read data (run 31).
-- The B0 ECO on the routed database stopped in detailed routing at DRT-1231 on a net it had not
-  touched (run 31), so B0 has no routed database and no sign-off run.
-- `make signoff` has not run as one command from a clean checkout. Run 31 ran its stages from a
-  clean checkout one by one, with the router capped at ten passes and without the hand-off views
-  and the final clock report.
+- Routing over the frame-buffer stack. Global routing overflows by 5,135 tracks (run 32), four
+  fifths of them over the SRAMs themselves, whose obstructions cover met1 to met4. The nets there
+  are the readout captures to their selects, line_row to the nine port 0 address muxes, the
+  write-back captures, the readout select to rd_data and the read row to the macros
+  (runs/r33_readout_registers.rst). Each of these needs one signal a bit across a macro row, with
+  its register at the row.
+- Setup: the readout select across the stack (-4.075 ns, run 32). Run 33's registers take it out
+  of the worst paths at global route (-2.155 ns), where the write-back counts lead
+  (u_bch_row_corrector.ones_sum); not yet routed.
+- Detailed routing leaves its violations where global routing overflows: 2,182 after ten passes
+  (run 32). DRC and LVS by the decks fail in the same places.
+- Antennas: the route stage repairs them only on a route without violations (1,078 nets, run 32).
+- Hold (-0.325 ns at ff, -0.739 ns at ss) has not been repaired on extracted parasitics. The
+  timing ECO stage now runs between the route and finish stages (1d643ee). Its trial on run 31's
+  database repaired setup by sizing from -2.812 to -1.936 ns and hold from -0.779 to +0.050 ns on
+  the flow's nominal extraction, and was stopped in the router, so its routing has not run to the
+  end.
+- Port registers: the client_data registers' leaf arrives 0.77 ns after the mean at ss, with
+  213 ps of clock slew at tt (run 32); not traced.
+- The axi_clk tree: coarse delay cells at its root (84465e0) have not been run.
+- Slew and capacitance: 360 pins over the slew limit at ss and 106 over the capacitance limit,
+  the worst on the list RAM's read data (run 32).
+- The B0 ECO's detailed route after DRT-1231 works the whole design again instead of the ECO's
+  nets, so B0 has no routed database and no sign-off run.
+- `make signoff` has not run as one command from a clean checkout. Run 32 ran its stages one by
+  one from run 31's global placement, with the router capped at ten passes, and without the
+  hand-off views.
 - Hold repair after the tree adds over 4,000 buffers (4,349 in run 31). In run 20, 2,941 of its
   3,978 sat ahead of a scan input, since adjacent flops on different branches of the tree differ
   in arrival.
-- RTL freeze is not declared: the read and write-back selects of the frame buffer may need a
-  change for routing.
+- Two control mutants survive (signoff's mutants check passes at 90% in control). wb3_valid
+  stuck at 1 as the enable of wb_old_flip cannot be seen at the outputs, by reading the RTL: the
+  row corrector uses wb_old_flip only in the cycle after wb3_valid, when it holds the same word
+  either way. abort_tag inverted in the row syndrome's stop request has no test that catches it
+  yet.
+- RTL freeze is not declared: the stack's crossings call for more RTL changes.
