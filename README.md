@@ -94,8 +94,9 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases. It passed in 31 minutes at commit 07fef3d (clean clone, empty
-HOME, eight threads).
+base-layer comparison's cases. It passed in 41 minutes at commit 13b018d (clean clone, empty
+HOME, eight threads, beside run 32's sign-off run); later commits change only run records, the
+README and signoff/pending.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
