@@ -129,7 +129,6 @@ module fecrx_frame_buffer
   logic [8:0]  wb2_row;
   logic [31:0] wb2_flip;
   logic        wb3_valid;
-  logic [3:0]  wb3_macro;
   logic [MACROS-1:0] wb3_select;
   logic [8:0]  wb3_row;
   logic [31:0] wb3_flip;
@@ -167,7 +166,6 @@ module fecrx_frame_buffer
       wb2_address <= '0;
       wb1_macro <= '0;
       wb2_macro <= '0;
-      wb3_macro <= '0;
     end else begin
       wb1_valid <= wb_ready;
       wb1_address <= wb_address;
@@ -176,7 +174,6 @@ module fecrx_frame_buffer
       wb2_address <= wb1_address;
       wb2_macro <= wb1_macro;
       wb3_valid <= wb2_valid;
-      wb3_macro <= wb2_macro;
       for (int k = 0; k < MACROS; k++) begin
         wb3_select[k] <= wb2_valid && (wb2_macro == 4'(k));
       end
@@ -243,13 +240,13 @@ module fecrx_frame_buffer
     end
   end
 
-  // Readout macro index, carried to the select register
-  logic       readout1_valid;
-  logic [3:0] readout1_macro;
-  logic       readout2_valid;
-  logic [3:0] readout2_macro;
-  logic       readout3_valid;
-  logic [3:0] readout3_macro;
+  // Readout macro index, and the one-hot select of each macro's capture
+  logic                readout1_valid;
+  logic [3:0]          readout1_macro;
+  logic                readout2_valid;
+  logic [3:0]          readout2_macro;
+  logic                readout3_valid;
+  logic [MACROS-1:0]   readout3_select;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -258,14 +255,16 @@ module fecrx_frame_buffer
       readout3_valid <= 1'b0;
       readout1_macro <= '0;
       readout2_macro <= '0;
-      readout3_macro <= '0;
+      readout3_select <= '0;
     end else begin
       readout1_valid <= rd_request;
       readout1_macro <= rd_macro;
       readout2_valid <= readout1_valid;
       readout2_macro <= readout1_macro;
       readout3_valid <= readout2_valid;
-      readout3_macro <= readout2_macro;
+      for (int k = 0; k < MACROS; k++) begin
+        readout3_select[k] <= readout2_valid && (readout2_macro == 4'(k));
+      end
     end
   end
 
@@ -315,43 +314,61 @@ module fecrx_frame_buffer
     end
   end
 
-  // Selects, split by channel
-  // Port 1's capture registers of macros 0 to 5 sit in the channel between stack rows 0 and 1,
-  // those of macros 6 to 8 above row 2. Port 0's sit below row 0 (macros 0 to 2) and between
-  // rows 1 and 2 (macros 3 to 8). Each part is kept as a net of its own, so that synthesis
-  // cannot mix captures of two channels in one gate and only the 32 bits of each part cross the
-  // stack.
+  // Selects, chained along each channel
+  // Each channel's select is an AND-OR chain along the stack: the two macros of a column that
+  // face one channel are merged at that column, and the columns are merged in order towards the
+  // channel's exit, so that only 32 bits cross each column channel's mouth. The readout leaves
+  // the lower channel and the top channel by the column channels, even bits by the west one and
+  // odd bits by the east one, so that each carries 16 bits up the stack. The write-back leaves
+  // the south and upper channels at the stack's west end, towards the row corrector. Every
+  // partial result is a net of its own, so that synthesis cannot merge captures of two columns or
+  // two channels in one gate.
+  localparam logic [31:0] EAST_BITS = 32'haaaa_aaaa;
+
+  (* keep *) logic [31:0] readout_lower_column0;
+  (* keep *) logic [31:0] readout_lower_column1;
+  (* keep *) logic [31:0] readout_lower_column2;
+  (* keep *) logic [31:0] readout_lower_middle;
   (* keep *) logic [31:0] readout_lower;
+  (* keep *) logic [31:0] readout_upper_column0;
+  (* keep *) logic [31:0] readout_upper_column1;
+  (* keep *) logic [31:0] readout_upper_column2;
+  (* keep *) logic [31:0] readout_upper_middle;
   (* keep *) logic [31:0] readout_upper;
+  (* keep *) logic [31:0] writeback_lower_column1;
+  (* keep *) logic [31:0] writeback_lower_column2;
+  (* keep *) logic [31:0] writeback_lower_middle;
   (* keep *) logic [31:0] writeback_lower;
+  (* keep *) logic [31:0] writeback_upper_column0;
+  (* keep *) logic [31:0] writeback_upper_column1;
+  (* keep *) logic [31:0] writeback_upper_column2;
+  (* keep *) logic [31:0] writeback_upper_middle;
   (* keep *) logic [31:0] writeback_upper;
 
-  always_comb begin
-    readout_lower = '0;
-    readout_upper = '0;
-    writeback_lower = '0;
-    writeback_upper = '0;
-    for (int k = 0; k < 6; k++) begin
-      if (readout3_macro == 4'(k)) begin
-        readout_lower = capture[k];
-      end
-    end
-    for (int k = 6; k < MACROS; k++) begin
-      if (readout3_macro == 4'(k)) begin
-        readout_upper = capture[k];
-      end
-    end
-    for (int k = 0; k < 3; k++) begin
-      if (wb3_macro == 4'(k)) begin
-        writeback_lower = writeback_capture[k];
-      end
-    end
-    for (int k = 3; k < MACROS; k++) begin
-      if (wb3_macro == 4'(k)) begin
-        writeback_upper = writeback_capture[k];
-      end
-    end
-  end
+  // Readout, lower channel (macros 0 to 5) and top channel (macros 6 to 8)
+  assign readout_lower_column0 = (capture[0] & {32{readout3_select[0]}}) | (capture[3] & {32{readout3_select[3]}});
+  assign readout_lower_column1 = (capture[1] & {32{readout3_select[1]}}) | (capture[4] & {32{readout3_select[4]}});
+  assign readout_lower_column2 = (capture[2] & {32{readout3_select[2]}}) | (capture[5] & {32{readout3_select[5]}});
+  assign readout_lower_middle = readout_lower_column1 | (readout_lower_column0 & EAST_BITS) | (readout_lower_column2 & ~EAST_BITS);
+  assign readout_lower = readout_lower_middle | (readout_lower_column0 & ~EAST_BITS) | (readout_lower_column2 & EAST_BITS);
+
+  assign readout_upper_column0 = capture[6] & {32{readout3_select[6]}};
+  assign readout_upper_column1 = capture[7] & {32{readout3_select[7]}};
+  assign readout_upper_column2 = capture[8] & {32{readout3_select[8]}};
+  assign readout_upper_middle = readout_upper_column1 | (readout_upper_column0 & EAST_BITS) | (readout_upper_column2 & ~EAST_BITS);
+  assign readout_upper = readout_upper_middle | (readout_upper_column0 & ~EAST_BITS) | (readout_upper_column2 & EAST_BITS);
+
+  // Write-back, south channel (macros 0 to 2) and upper channel (macros 3 to 8)
+  assign writeback_lower_column2 = writeback_capture[2] & {32{wb3_select[2]}};
+  assign writeback_lower_column1 = writeback_capture[1] & {32{wb3_select[1]}};
+  assign writeback_lower_middle = writeback_lower_column1 | writeback_lower_column2;
+  assign writeback_lower = writeback_lower_middle | (writeback_capture[0] & {32{wb3_select[0]}});
+
+  assign writeback_upper_column0 = (writeback_capture[3] & {32{wb3_select[3]}}) | (writeback_capture[6] & {32{wb3_select[6]}});
+  assign writeback_upper_column1 = (writeback_capture[4] & {32{wb3_select[4]}}) | (writeback_capture[7] & {32{wb3_select[7]}});
+  assign writeback_upper_column2 = (writeback_capture[5] & {32{wb3_select[5]}}) | (writeback_capture[8] & {32{wb3_select[8]}});
+  assign writeback_upper_middle = writeback_upper_column1 | writeback_upper_column2;
+  assign writeback_upper = writeback_upper_middle | writeback_upper_column0;
 
   // Select registers
   // The readout select is registered in each channel, and rd_data a cycle later, so that the
