@@ -191,6 +191,79 @@ foreach sram [$block getInsts] {
 }
 puts "SRAM pin cells: [llength $anchored] held beside their pins"
 
+# Registers at the stack's crossings
+# The placer weighs wire length and not the macros, so in run 33 it put the registers between two
+# channels over the middle of the stack, and the repeaters that repair added on their nets stood
+# in line across the macros, where global routing has no track. Each such register is held
+# where its wires leave a channel. The readout registers stand at the mouths of the two column
+# channels (even bits west, odd bits east), the read data register at the top of the same
+# channel, the write-back result and the port 0 rows at the stack's west end, and each macro's
+# one-hot select at the middle of the edge whose pins it drives.
+set ring {}
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] isBlock] && [regexp {g_macro\\?\[(\d+)\\?\]} [$sram getName] -> ring_index]} {
+        dict set ring $ring_index [$sram getBBox]
+    }
+}
+if {[dict size $ring] != 9} {
+    error "found [dict size $ring] frame-buffer macros, not 9"
+}
+set west_channel_x [expr {([[dict get $ring 0] xMax] + [[dict get $ring 1] xMin]) / 2}]
+set east_channel_x [expr {([[dict get $ring 1] xMax] + [[dict get $ring 2] xMin]) / 2}]
+set south_y [expr {([[$block getCoreArea] yMin] + [[dict get $ring 0] yMin]) / 2}]
+set lower_y [expr {([[dict get $ring 0] yMax] + [[dict get $ring 3] yMin]) / 2}]
+set upper_y [expr {([[dict get $ring 3] yMax] + [[dict get $ring 6] yMin]) / 2}]
+set top_edge_y [expr {[[dict get $ring 6] yMax] + $edge_gap}]
+set above_y [expr {[[dict get $ring 6] yMax] + round(55.0 * $microns)}]
+set west_x [expr {[[dict get $ring 0] xMin] - round(50.0 * $microns)}]
+
+proc crossing_site {name} {
+    global ring west_channel_x east_channel_x south_y lower_y upper_y top_edge_y above_y west_x
+    if {[regexp {^u_frame_buffer\.readout_lower_data\\\[(\d+)\\\]} $name -> bit]} {
+        return [list readout_lower [expr {$bit % 2 ? $east_channel_x : $west_channel_x}] $lower_y]
+    }
+    if {[regexp {^(u_frame_buffer\.readout_upper_data|rd_data)\\\[(\d+)\\\]} $name -> register bit]} {
+        return [list [lindex [split $register .] end] [expr {$bit % 2 ? $east_channel_x : $west_channel_x}] $above_y]
+    }
+    if {[regexp {^u_bch_row_corrector\.wb_old_(data|flip)\\\[} $name -> register]} {
+        return [list wb_old_$register $west_x $upper_y]
+    }
+    if {[regexp {^u_frame_buffer\.(line_row|wb1_row|wb3_row)\\\[} $name -> register]} {
+        return [list $register $west_x $lower_y]
+    }
+    if {[regexp {^u_frame_buffer\.(readout3_select|wb3_select)\\\[(\d+)\\\]} $name -> register macro]} {
+        set box [dict get $ring $macro]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$register eq "readout3_select"} {
+            return [list $register $x [expr {$macro < 6 ? $lower_y : $top_edge_y}]]
+        }
+        return [list $register $x [expr {$macro < 3 ? $south_y : $upper_y}]]
+    }
+    return {}
+}
+
+set crossing {}
+foreach cell [$block getInsts] {
+    if {[$cell isFixed]} {
+        continue
+    }
+    set site [crossing_site [$cell getName]]
+    if {$site eq {}} {
+        continue
+    }
+    lassign $site register x y
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+    $cell setPlacementStatus FIRM
+    lappend anchored $cell
+    dict incr crossing $register
+}
+foreach register {readout_lower readout_upper_data rd_data wb_old_data wb_old_flip line_row wb1_row wb3_row readout3_select wb3_select} {
+    if {![dict exists $crossing $register]} {
+        error "no $register register found to hold at the stack's crossings"
+    }
+}
+puts "Crossing registers held: $crossing"
+
 # Routability-driven: global routing after the tree of run 16 was darkest over the stage-two update
 # array and the stage-one syndromes in the south-west, so the placer widens cells where its own
 # congestion estimate runs high.
