@@ -352,8 +352,32 @@ row:
   cycle later beside the egress, so the crossing has a whole cycle. The buffer's read latency is
   five cycles, and the correction masks arrive one cycle after the data view, so the client
   latency is unchanged.
+
+  Within a channel each select is an AND-OR chain on one-hot select registers. The two macros
+  of a column that face the channel are merged at that column, and the columns are merged in
+  order towards the channel's exit, so that 32 bits cross each column's mouth. In run 33 each
+  bit was one cone east of the middle column, and the captures of column 0 ran the whole
+  channel to it. The readout leaves the lower and the top channel by the column channels, even
+  bits by the west one and odd bits by the east one. The write-back leaves the south and the
+  upper channel at the stack's west end, towards the row corrector in the north-west.
 - The line data, line row and write-back flips and rows, which go to the write pins of all nine
   macros, in the south and the upper inner channel.
+
+The placer weighs wire length and not the macros, so it puts a register between two channels
+over the middle of the stack, and the repeaters that repair adds on its nets stand in line
+across the macros, where global routing has no track (run 33). Global placement therefore
+holds the registers at the crossings where their wires leave a channel:
+
+=====================================  ===================================================
+Registers                              Held at
+=====================================  ===================================================
+readout_lower_data                     the lower channel, at the mouth of the west (even
+                                       bits) or the east (odd bits) column channel
+readout_upper_data, rd_data            above the top channel, at the same column channel
+wb_old_data, wb_old_flip               50 um west of column 0, level with the upper channel
+line_row, wb1_row, wb3_row             50 um west of column 0, level with the lower channel
+readout3_select, wb3_select            the middle of the edge of macro k that they drive
+=====================================  ===================================================
 
 Global routing of run 14's global placement put three quarters of its overflow over the
 macros, on 334 nets, and the capture nets alone accounted for 6,190 tile crossings.
