@@ -86,3 +86,17 @@ clock report of the final database (estimated parasitics) gives core_clk registe
 
 Not run on run 32: the timing ECO (flow/eco.tcl, trial on run 31's database in its commit
 message), the B0 ECO, and the hand-off views.
+
+The five checks whose only failure was a stale pending row (equiv, rtl, gatesim, power, ir) were
+run again on run 32's build with the current pending list, six threads:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 142 s
+    PASS  rtl          6 of 6 items passed, 1081 s
+    PASS  power        4 of 4 items passed, 1143 s
+    PASS  gatesim      24 of 24 items passed, 1206 s
+    PASS  ir           2 of 2 items passed, 1606 s
+    figures: power_mw=222.37
+
+These lines are not in runs/signoff.csv, which holds the whole run with --record.

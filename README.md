@@ -39,7 +39,7 @@ B0 ECO's retry after DRT-1231 (92c9213). The figures below name the run in
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload, sign-off of run 32) | met |
 | GFEC latency | at most 2,560 cycles | 2,048 cycles (bench, sign-off of run 32; also with 5384b71's readout registers) | met |
 | EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, sign-off of run 32; also with 5384b71) | met |
-| Bench runs | all pass | 16 of 16 on the RTL, 12 of 12 on the synthesized netlist and 12 of 12 on the final netlist (sign-off of run 32; gatesim reports FAIL only for its stale pending row) | met on every run |
+| Bench runs | all pass | 16 of 16 on the RTL, 12 of 12 on the synthesized netlist and 12 of 12 on the final netlist (sign-off of run 32; gatesim PASS, 24 of 24 items, when run again with the current pending list) | met |
 | Line and branch coverage | at least 90% | coverage check passes (sign-off of run 32; 99.2% lines, 98.2% branches in run 31) | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 100% of all, 90% in control (sign-off of run 32, and of 5384b71 alone) | met |
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
@@ -52,12 +52,12 @@ B0 ECO's retry after DRT-1231 (92c9213). The figures below name the run in
 | Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -4.075 ns, TNS -140.2 ns, 163 endpoints at sign-off, the frame buffer's read select across the stack (run 32); -3.926 ns (run 31); run 33 at global route: -2.155 ns without the rd_data paths | open |
 | Hold at ff | no violation | -0.325 ns at ff, -0.476 ns at tt, -0.739 ns at ss at sign-off (run 32); -0.354 ns at ff (run 31) | open |
 | Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.765 ns (client_data[0], 35 of 83 port registers over), clock slew 213 ps at tt (client_data[17]) (run 32); run 31: 0.880 ns, 189 ps, axi_clk mean arrival 6.664 ns against 6.847 ns for core_clk at ss | open |
-| Equivalence, structure, crossings, gate simulation | sign-off checks pass | structure and crossings pass; equiv and gatesim pass every item but report FAIL, since c55f4bb's pending list still named them (run 32; rows removed since, checks not run again) | items met, check not yet PASS |
-| RTL against netlist | sign-off's rtl check | every item passes, FAIL only for the pending row that c55f4bb still listed (run 32; row removed since, not run again) | items met, check not yet PASS |
+| Equivalence, structure, crossings, gate simulation | sign-off checks pass | structure, crossings, equiv (6 of 6) and gatesim (24 of 24) PASS on run 32; equiv and gatesim from `signoff run --only equiv,rtl,gatesim,power,ir` on run 32's build with the current pending list | met on run 32 |
+| RTL against netlist | sign-off's rtl check | PASS, 6 of 6 items (the same run on run 32's build) | met on run 32 |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 32) | met at placement |
 | No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (run 32) | met |
 | Signals on met1 to met4 | global route without overflow | 5,135 tracks over, 4,071 of them over the SRAMs (run 32); 8,236 with the readout registers (run 33) | open: routing |
-| Static IR drop | at most 3% per rail | 9.25 mV (0.51%) on VPWR, 9.19 mV (0.51%) on VGND, met5 straps fed at the block's edges, 222.4 mW from the bench workload (sign-off of run 32; power and ir report FAIL only for their stale pending rows) | items met, checks not yet PASS |
+| Static IR drop | at most 3% per rail | 9.25 mV (0.51%) on VPWR, 9.19 mV (0.51%) on VGND, met5 straps fed at the block's edges, 222.4 mW from the bench workload (sign-off of run 32; power PASS 4 of 4 and ir PASS 2 of 2 in the same run) | met on run 32 |
 | DRC, LVS, antennas | clean | 2,182 routing violations after ten passes, 1,962 DRC by the deck (no met3 minimum-area item), 4 LVS shorts, 1,078 antenna nets (run 32); run 31: 4,322 DRC, 2,996 of them met3 minimum area from patches dropped by the finish stage (fixed in a7c396b) | open |
 | B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; on run 31's routed database the ECO wired the two changes with 22 and 10 spare gates; after DRT-1231 the router's retry worked the whole design again and was stopped after 2 h 34 min (92c9213) | open |
 
