@@ -53,4 +53,6 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  placement, finish a7c396b)
 33     5384b71   global route (trial beside    -2.155    -141.2     -1.003     8,236      --        --          r33_readout_registers.rst
                  run 32)
+34     e29fa75   global route (detailed route  -4.293    -153.0     -1.756     3,248      --        --          r34_stack_crossings.rst
+                 follows)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
