@@ -374,7 +374,10 @@ Registers                              Held at
 readout_lower_data                     the lower channel, at the mouth of the west (even
                                        bits) or the east (odd bits) column channel
 readout_upper_data, rd_data            above the top channel, at the same column channel
-wb_old_data, wb_old_flip               50 um west of column 0, level with the upper channel
+wb_old_data, wb_old_flip, the row       50 um west of column 0, level with the upper channel
+corrector's wb_address, wb_flip,
+wb_valid, discard and outstanding,
+the buffer's write-back decode
 line_row, wb1_row, wb3_row             50 um west of column 0, level with the lower channel
 readout3_select, wb3_select            the middle of the edge of macro k that they drive
 =====================================  ===================================================

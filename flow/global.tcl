@@ -198,7 +198,10 @@ puts "SRAM pin cells: [llength $anchored] held beside their pins"
 # where its wires leave a channel. The readout registers stand at the mouths of the two column
 # channels (even bits west, odd bits east), the read data register at the top of the same
 # channel, the write-back result and the port 0 rows at the stack's west end, and each macro's
-# one-hot select at the middle of the edge whose pins it drives.
+# one-hot select at the middle of the edge whose pins it drives. The row corrector's write-back
+# request and its counters of words in flight stand with the buffer's acceptance logic at the
+# west end too: in run 34 the request sat in the upper channel's east half and the counters in
+# the north-west, and the round trip through wb_ready missed setup by 4.3 ns at global route.
 set ring {}
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] isBlock] && [regexp {g_macro\\?\[(\d+)\\?\]} [$sram getName] -> ring_index]} {
@@ -227,6 +230,12 @@ proc crossing_site {name} {
     }
     if {[regexp {^u_bch_row_corrector\.wb_old_(data|flip)\\\[} $name -> register]} {
         return [list wb_old_$register $west_x $upper_y]
+    }
+    if {[regexp {^u_bch_row_corrector\.(wb_address|wb_flip|wb_valid|discard|outstanding)[\\$]} $name -> register]} {
+        return [list $register $west_x $upper_y]
+    }
+    if {[regexp {^u_frame_buffer\.(decode_|decoded_)} $name]} {
+        return [list writeback_decode $west_x $upper_y]
     }
     if {[regexp {^u_frame_buffer\.(line_row|wb1_row|wb3_row)\\\[} $name -> register]} {
         return [list $register $west_x $lower_y]
@@ -257,7 +266,8 @@ foreach cell [$block getInsts] {
     lappend anchored $cell
     dict incr crossing $register
 }
-foreach register {readout_lower readout_upper_data rd_data wb_old_data wb_old_flip line_row wb1_row wb3_row readout3_select wb3_select} {
+foreach register {readout_lower readout_upper_data rd_data wb_old_data wb_old_flip wb_address wb_flip wb_valid discard outstanding
+        writeback_decode line_row wb1_row wb3_row readout3_select wb3_select} {
     if {![dict exists $crossing $register]} {
         error "no $register register found to hold at the stack's crossings"
     }
