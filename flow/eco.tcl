@@ -88,21 +88,23 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/c
 
 # Pins that lose their access points
 # On a routed database the router can stop on a pin of a net that the repair never touched
-# (DRT-1231). The error names only its code, so the pin is read from the stage's log; the nets
-# on that pin's cell lose their wires too and the route is run again.
-proc route_again {arguments log} {
+# (DRT-1231). The error names only its code, so the pin is read from the router's output; the
+# nets on that pin's cell lose their wires too and the route is run again. Read from the stage's
+# log, the line was not yet written when the error came back (run 33).
+proc route_again {arguments} {
     set block [ord::get_db_block]
     set seen {}
     for {set round 0} {$round < 5} {incr round} {
-        if {![catch {detailed_route {*}$arguments} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$arguments} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
         if {![string match *DRT-1231* $message]} {
             error $message
         }
-        set stream [open $log]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-        close $stream
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
         set fresh 0
         foreach {match pin} $pins {
             if {$pin in $seen} {
@@ -110,8 +112,11 @@ proc route_again {arguments log} {
             }
             lappend seen $pin
             incr fresh
-            set name [string map {\\ {}} $pin]
-            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
             if {$inst eq "NULL"} {
                 error "DRT-1231 on $name, whose cell is not in the database"
             }
@@ -124,7 +129,7 @@ proc route_again {arguments log} {
             }
         }
         if {$fresh == 0} {
-            error "DRT-1231 without a new pin in $log"
+            error "DRT-1231 without a new pin in the router's output"
         }
     }
     error "detailed_route still stops on pin access after five rounds"
@@ -134,14 +139,14 @@ proc route_again {arguments log} {
 # there, and antennas are repaired only on a clean route.
 set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 20}]
 set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
-route_again $route_arguments $build/eco.log
+route_again $route_arguments
 
 for {set round 0} {$round < 3} {incr round} {
     if {([file exists $build/eco_drc.rpt] && [file size $build/eco_drc.rpt] > 0) || ![check_antennas -report_file $build/eco_antennas.rpt]} {
         break
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
-    route_again $route_arguments $build/eco.log
+    route_again $route_arguments
 }
 
 estimate_parasitics -global_routing
