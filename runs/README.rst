@@ -51,8 +51,8 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  at 2ed7a0e)
 32     c55f4bb   sign-off (run 31's global     -4.075    -140.2     -0.325     5,135      2,182     1.58 mm2    r32_ungated_ports.rst
                  placement, finish a7c396b)
-33     5384b71   global route (trial beside    -2.155    -141.2     -1.003     8,236      --        --          r33_readout_registers.rst
-                 run 32)
-34     e29fa75   global route (detailed route  -4.293    -153.0     -1.756     3,248      --        --          r34_stack_crossings.rst
-                 follows)
+33     5384b71   detailed route, 10 passes;    -1.692    -23.45     -0.572     8,236      3,323     --          r33_readout_registers.rst
+                 ECO stopped in its route
+34     e29fa75   detailed route, 10 passes     -4.293    -153.0     -1.756     3,248      825       --          r34_stack_crossings.rst
+                 (slack at global route)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

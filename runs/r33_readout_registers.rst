@@ -44,3 +44,33 @@ Run 33 stopped at global route; it was not routed in detail or signed off. The R
 since it takes the rd_data class out of the timing report. The stack's crossings are the next
 work: the line row and read row to every macro, and the two selects, each registered at its
 macro row, so that one signal a bit crosses a row.
+
+Detailed route and timing ECO
+-----------------------------
+
+Run 33's global route was then routed in detail in its own checkout, with the route, ECO and
+finish stages of bbb94ff (the place and tree stages' scripts kept at 5384b71, whose databases
+they are), eight threads and ten router passes. The router took 2 h 20 min and left 3,323
+violations (2,809 shorts, 514 spacing), against run 32's 2,182; by pass the counts were 58,719,
+30,042, 26,668, 8,674, 5,591, 4,700, 4,390, 4,210, 3,970, 3,722 and 3,323.
+
+The timing ECO stage ran on it. On the flow's extraction of the routed database, setup at ss was
+-1.692 ns (TNS -23.45 ns) and hold -0.572 ns (the stage reports hold at ss), far better than global route's estimate. Repair
+by sizing and pin swaps took setup to -0.784 ns (154 cells sized up, 57 pin swaps, worst
+u_bch_row_corrector.zeros_sum[5]), and hold repair put in 59 buffers for +0.050 ns:
+
+::
+
+    [INFO RSZ-0051] Resized 154 instances: 154 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0043] Swapped pins on 57 instances.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 59 hold buffers.
+    ECO: 3082 nets to route again
+
+Its first detailed route stopped with DRT-1231 on u_rs_locator[4]...entry[44]/RESET_B, and the
+stage ended with "DRT-1231 without a new pin", since the stage's log did not yet hold the line
+and the lookup had dropped the escapes in the cell's name. Commit fe8f17d reads the pin from the
+router's own output and looks the cell up as printed. With it the stage routed that cell's nets
+again and went on; the router then worked every violation left by the route stage as well
+(16,670 after its first pass, 12,101 after the second). The run was stopped before the ECO's route
+and the finish stage were done, so run 33 has no final database and no sign-off run.

@@ -73,5 +73,28 @@ the late branches that the tree stage cannot pull in with delay cells. The hands
 register stage or its two ends beside each other, and the late branches need their gates'
 subtrees rebuilt; neither is done.
 
-Run 34 goes on to detailed routing (ten passes, eight threads); its record follows below when it
-ends. Not run on run 34: the sign-off run and the project's own checks.
+Detailed route
+--------------
+
+Run 34 was then routed in detail with ten passes at eight threads (1 h 47 min, beside run 33's
+ECO and two CI rehearsals). It left 825 violations (651 shorts, 174 spacing), against 2,182 for
+run 32 and 3,323 for run 33 after the same number of passes:
+
+=========  ========  ========
+Pass       Run 33    Run 34
+=========  ========  ========
+first      58,719    53,039
+third      26,668    21,114
+fifth      5,591     1,932
+last       3,323     825
+=========  ========  ========
+
+Nearly half of what is left (about 390) lies round the list RAM, over x = 1,680 to 1,920 um and
+y = 1,680 to 2,160 um, about 190 over the middle column's south and middle macros (x = 1,920 to
+2,160 um), and 67 in the south-west corner of the stack. The layout picture of the routed
+database is r34_route.png.
+
+The route stage skipped antenna repair, since violations were left. The ECO and finish stages
+had started when the run was stopped, so run 34 has no final database, no extracted timing and no
+sign-off run. Not run on run 34: the sign-off run and the project's own checks.
+

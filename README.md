@@ -25,14 +25,18 @@ The design is not signed off, and the RTL is not frozen. The full design has bee
 four times (runs 29 to 32), and the whole sign-off run has judged runs 29, 31 and 32. Run 32 is
 commit c55f4bb built from run 31's global placement in a clean checkout, with the finish stage of
 a7c396b, and every miss of its sign-off run stands in signoff/pending with its figure. What
-holds the design back is routing over the middle of the frame-buffer stack, where the frame
-buffer's read and write-back selects, its address and write-data fan-out and the egress cross
-the macros. Run 33 (commit 5384b71, global route only) registers the readout select in each
-channel, which takes rd_data out of the worst paths but raised the overflow. Commits after
-c55f4bb that no routed run has used yet: the readout registers (5384b71), coarse delay cells at
-axi_clk's root (84465e0), the timing ECO between the route and finish stages (1d643ee) and the
-B0 ECO's retry after DRT-1231 (92c9213). The figures below name the run in
-[runs/](runs/README.rst) and the commit that gave them.
+holds the design back is routing over the frame-buffer stack. Run 34 (commit e29fa75, from
+synthesis) chains the stack's selects along each channel, holds the registers at the stack's
+crossings where their wires leave a channel, and gives the stack's channels scan bands of their
+own: global routing overflows by 3,248 tracks, against 8,236 in run 33 and 5,135 in run 32, and
+detailed routing leaves 825 violations after ten passes (run 32: 2,182), but setup at global route is -4.293 ns on the write-back handshake and late gated clock branches
+(runs/r34_stack_crossings.rst). Run 33 (commit 5384b71, the readout select registered in each
+channel) was routed in detail with ten passes (3,323 violations left), and the timing ECO stage
+repaired it on the flow's extraction, but the run was stopped in the ECO's own detailed route
+(runs/r33_readout_registers.rst). Commits that no routed run has used yet: coarse delay cells at
+axi_clk's root (84465e0), the write-back request held at the stack's west end (0e1170f) and the
+ECO stage's DRT-1231 fix (fe8f17d), which run 33's ECO took as a file of its own. The figures
+below name the run in [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -41,7 +45,7 @@ B0 ECO's retry after DRT-1231 (92c9213). The figures below name the run in
 | EFEC latency | at most 4,592 cycles | 4,544 cycles (bench, sign-off of run 32; also with 5384b71) | met |
 | Bench runs | all pass | 16 of 16 on the RTL, 12 of 12 on the synthesized netlist and 12 of 12 on the final netlist (sign-off of run 32; gatesim PASS, 24 of 24 items, when run again with the current pending list) | met |
 | Line and branch coverage | at least 90% | coverage check passes (sign-off of run 32; 99.2% lines, 98.2% branches in run 31) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of all, 90% in control (sign-off of run 32, and of 5384b71 alone) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of all, 90% in control (sign-off of run 32, and of 56fc205's selects alone) | met |
 | Planned size | about 37,000 cells | 100,534 cells, 1.12 mm2 (run 16) | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 100,534 cells at synthesis (run 16) | met at synthesis |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2, fixed in the floorplan script (run 16) | met |
@@ -49,16 +53,16 @@ B0 ECO's retry after DRT-1231 (92c9213). The figures below name the run in
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%, 80 um above the stack's top channel; empty after global placement (run 25) | met at placement |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides (run 16) | met |
 | Spare groups | about 2%, within 100 um | 230 groups, 2.23% of the instances, farthest point 95.4 um, axi_clk's ten within 218 um of its registers (run 31) | met at placement |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -4.075 ns, TNS -140.2 ns, 163 endpoints at sign-off, the frame buffer's read select across the stack (run 32); -3.926 ns (run 31); run 33 at global route: -2.155 ns without the rd_data paths | open |
-| Hold at ff | no violation | -0.325 ns at ff, -0.476 ns at tt, -0.739 ns at ss at sign-off (run 32); -0.354 ns at ff (run 31) | open |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -4.075 ns, TNS -140.2 ns, 163 endpoints at sign-off, the frame buffer's read select across the stack (run 32); run 33 routed, flow extraction: -1.692 ns before and -0.784 ns after the timing ECO (write-back counts); run 34 at global route: -4.293 ns (write-back handshake) | open |
+| Hold at ff | no violation | -0.325 ns at ff, -0.476 ns at tt, -0.739 ns at ss at sign-off (run 32); run 33 routed, flow extraction: -0.572 ns before and +0.050 ns after the timing ECO, not judged by sign-off | open |
 | Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.765 ns (client_data[0], 35 of 83 port registers over), clock slew 213 ps at tt (client_data[17]) (run 32); run 31: 0.880 ns, 189 ps, axi_clk mean arrival 6.664 ns against 6.847 ns for core_clk at ss | open |
 | Equivalence, structure, crossings, gate simulation | sign-off checks pass | structure, crossings, equiv (6 of 6) and gatesim (24 of 24) PASS on run 32; equiv and gatesim from `signoff run --only equiv,rtl,gatesim,power,ir` on run 32's build with the current pending list | met on run 32 |
 | RTL against netlist | sign-off's rtl check | PASS, 6 of 6 items (the same run on run 32's build) | met on run 32 |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,703 flops, one of 1,702 and one of 161, all shift in simulation (run 32) | met at placement |
 | No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (run 32) | met |
-| Signals on met1 to met4 | global route without overflow | 5,135 tracks over, 4,071 of them over the SRAMs (run 32); 8,236 with the readout registers (run 33) | open: routing |
+| Signals on met1 to met4 | global route without overflow | 3,248 tracks over, 2,132 where a macro leaves no track (run 34); 5,135 (run 32); 8,236 (run 33) | open: routing |
 | Static IR drop | at most 3% per rail | 9.25 mV (0.51%) on VPWR, 9.19 mV (0.51%) on VGND, met5 straps fed at the block's edges, 222.4 mW from the bench workload (sign-off of run 32; power PASS 4 of 4 and ir PASS 2 of 2 in the same run) | met on run 32 |
-| DRC, LVS, antennas | clean | 2,182 routing violations after ten passes, 1,962 DRC by the deck (no met3 minimum-area item), 4 LVS shorts, 1,078 antenna nets (run 32); run 31: 4,322 DRC, 2,996 of them met3 minimum area from patches dropped by the finish stage (fixed in a7c396b) | open |
+| DRC, LVS, antennas | clean | 2,182 routing violations after ten passes, 1,962 DRC by the deck (no met3 minimum-area item), 4 LVS shorts, 1,078 antenna nets (run 32); run 33: 3,323 and run 34: 825 routing violations after ten passes; run 31: 4,322 DRC, 2,996 of them met3 minimum area from patches dropped by the finish stage (fixed in a7c396b) | open |
 | B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; on run 31's routed database the ECO wired the two changes with 22 and 10 spare gates; after DRT-1231 the router's retry worked the whole design again and was stopped after 2 h 34 min (92c9213) | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
@@ -94,9 +98,9 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases. It passed in 41 minutes at commit 13b018d (clean clone, empty
-HOME, eight threads, beside run 32's sign-off run); later commits change only run records, the
-README and signoff/pending.
+base-layer comparison's cases. It passed in 59 minutes at commit fe8f17d (clean clone, empty
+HOME, four threads, beside runs 33 and 34); later commits change only run records and the
+README.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
@@ -131,39 +135,38 @@ judges B0.
 
 ## Open
 
-- Routing over the frame-buffer stack. Global routing overflows by 5,135 tracks (run 32), four
-  fifths of them over the SRAMs themselves, whose obstructions cover met1 to met4. The nets there
-  are the readout captures to their selects, line_row to the nine port 0 address muxes, the
-  write-back captures, the readout select to rd_data and the read row to the macros
-  (runs/r33_readout_registers.rst). Each of these needs one signal a bit across a macro row, with
-  its register at the row.
-- Setup: the readout select across the stack (-4.075 ns, run 32). Run 33's registers take it out
-  of the worst paths at global route (-2.155 ns), where the write-back counts lead
-  (u_bch_row_corrector.ones_sum); not yet routed.
+- Routing over the frame-buffer stack. Run 34's global route overflows by 3,248 tracks, 2,132 of
+  them where a macro leaves no track. What is left lies at the row channels' edges, round the
+  list RAM and along the stack's west edge, with no group of nets standing out
+  (runs/r34_stack_crossings.rst). Its detailed route left 825 violations after ten passes, about
+  half of them round the list RAM.
+- Setup: at global route of run 34 the write-back handshake (the row corrector's wb_address
+  through the frame buffer's wb_ready and back to the corrector's counters) misses by 4.293 ns.
+  Commit 0e1170f holds its registers at the stack's west end; not yet run. Run 33 after detailed
+  routing, on the flow's extraction, missed by 1.692 ns on the write-back counts (ones_sum).
+- Clock tree: core_clk registers at run 34's global route arrive from 6.905 to 10.352 ns at ss
+  (mean 7.507 ns), 552 of them at 8.5 ns or later, nearly all on gated branches whose own subtree
+  is deep. The tree stage adds delay cells only to early branches. Port skew and clock slew of
+  run 32 (client_data) are not traced.
 - Detailed routing leaves its violations where global routing overflows: 2,182 after ten passes
-  (run 32). DRC and LVS by the decks fail in the same places.
+  in run 32, 3,323 in run 33, 825 in run 34. DRC and LVS by the decks have not judged run 34.
 - Antennas: the route stage repairs them only on a route without violations (1,078 nets, run 32).
-- Hold (-0.325 ns at ff, -0.739 ns at ss) has not been repaired on extracted parasitics. The
-  timing ECO stage now runs between the route and finish stages (1d643ee). Its trial on run 31's
-  database repaired setup by sizing from -2.812 to -1.936 ns and hold from -0.779 to +0.050 ns on
-  the flow's nominal extraction, and was stopped in the router, so its routing has not run to the
-  end.
-- Port registers: the client_data registers' leaf arrives 0.77 ns after the mean at ss, with
-  213 ps of clock slew at tt (run 32); not traced.
+- Hold (-0.325 ns at ff, -0.739 ns at ss in run 32) is repaired by the timing ECO stage on the
+  routed and extracted database. On run 33 it took hold from -0.572 to +0.050 ns and setup from
+  -1.692 to -0.784 ns by sizing on the flow's extraction; the sign-off run has not judged it.
 - The axi_clk tree: coarse delay cells at its root (84465e0) have not been run.
 - Slew and capacitance: 360 pins over the slew limit at ss and 106 over the capacitance limit,
   the worst on the list RAM's read data (run 32).
 - The B0 ECO's detailed route after DRT-1231 works the whole design again instead of the ECO's
   nets, so B0 has no routed database and no sign-off run.
-- `make signoff` has not run as one command from a clean checkout. Run 32 ran its stages one by
-  one from run 31's global placement, with the router capped at ten passes, and without the
-  hand-off views.
+- `make signoff` has not run as one command from a clean checkout, and the hand-off views have
+  not been built for a routed run.
 - Hold repair after the tree adds over 4,000 buffers (4,349 in run 31). In run 20, 2,941 of its
   3,978 sat ahead of a scan input, since adjacent flops on different branches of the tree differ
   in arrival.
-- Two control mutants survive (signoff's mutants check passes at 90% in control). wb3_valid
-  stuck at 1 as the enable of wb_old_flip cannot be seen at the outputs, by reading the RTL: the
-  row corrector uses wb_old_flip only in the cycle after wb3_valid, when it holds the same word
-  either way. abort_tag inverted in the row syndrome's stop request has no test that catches it
-  yet.
-- RTL freeze is not declared: the stack's crossings call for more RTL changes.
+- Two control mutants survive (signoff's mutants check passes at 90% in control, also at
+  56fc205). wb3_valid stuck at 1 as the enable of wb_old_flip cannot be seen at the outputs, by
+  reading the RTL: the row corrector uses wb_old_flip only in the cycle after wb3_valid, when it
+  holds the same word either way. abort_tag inverted in the row syndrome's stop request has no
+  test that catches it (runs/r13_cut_frames.rst argues that no port can see it).
+- RTL freeze is not declared: the write-back handshake may still call for a register stage.
