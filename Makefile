@@ -132,8 +132,15 @@ $(B0_BUILD)/synth.v: $(B0)/design.json $(B0_BUILD)/synth.hash
 	FECRX_BUILD=$(B0_BUILD) FECRX_RTL="$(B0_RTL)" yosys -c flow/synth.tcl > $(B0_BUILD)/synth.log 2>&1 || (tail -20 $(B0_BUILD)/synth.log && false)
 	@grep -A3 "cells$$" $(B0_BUILD)/synth_stat.txt | head -4
 
+# An attempt that stops on DRT-1231 names its pins in access_pins.txt; the next attempt, a new
+# session, routes their nets again too. Four attempts at most; any other failure stops make.
 $(B0_BUILD)/final.odb: $(BUILD)/final.odb $(B0_BUILD)/eco.hash
-	$(OPENROAD) -log $(B0_BUILD)/eco.log flow/eco_b0.tcl
+	rm -f $(B0_BUILD)/access_pins.txt
+	for attempt in 1 2 3 4; do \
+	    $(OPENROAD) -log $(B0_BUILD)/eco_$$attempt.log flow/eco_b0.tcl && cp $(B0_BUILD)/eco_$$attempt.log $(B0_BUILD)/eco.log && exit 0; \
+	    grep -q "B0 ECO: DRT-1231 retry" $(B0_BUILD)/eco_$$attempt.log || exit 1; \
+	done; \
+	echo "B0 ECO: DRT-1231 in each of 4 attempts"; exit 1
 
 # Hand-off views of each revision: GDS, LEF, netlist, Liberty and SPEF at three corners (one
 # session a corner, so that no view takes another corner's delays), and the SDC of each mode

@@ -341,6 +341,45 @@ if {[llength $over]} {
 # Routing of the changed nets
 # Only connections changed, so every touched net loses its wires and is routed again on met1 to
 # met4. Antennas are repaired by jumpers alone, since a diode would be a new cell.
+# On the A0 database the router can stop with DRT-1231 (a pin without an access point) on a net
+# that the ECO never touched. A second detailed route in the same session then worked the whole
+# design again (73,919 violations in its first pass), so each attempt is a session of its own:
+# the pins named go to access_pins.txt, the session stops, and the next session (make runs up to
+# four) destroys those pins' nets' wires as well, ahead of the incremental global route.
+set access_file $out/access_pins.txt
+set access_pins {}
+if {[file exists $access_file]} {
+    set channel [open $access_file]
+    set access_pins [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+}
+proc pin_term {pin} {
+    global block
+    if {![regexp {^(.*)/([^/]+)$} $pin -> owner terminal]} {
+        error "B0 ECO: unparsed pin name $pin"
+    }
+    if {$owner eq "PIN"} {
+        set term [$block findBTerm $terminal]
+    } elseif {[set inst [$block findInst $owner]] ne "NULL"} {
+        set term [$inst findITerm $terminal]
+    } else {
+        set term NULL
+    }
+    if {$term eq "NULL"} {
+        error "B0 ECO: no pin $pin in the database"
+    }
+    return $term
+}
+foreach pin $access_pins {
+    set net [[pin_term $pin] getNet]
+    if {$net eq "NULL"} {
+        error "B0 ECO: pin $pin named by DRT-1231 has no net"
+    }
+    if {![dict exists $touched $net]} {
+        dict set touched $net 1
+        puts "B0 ECO: [$net getName] routed again for DRT-1231 at $pin in an earlier attempt"
+    }
+}
 puts "B0 ECO: [dict size $touched] nets to route again"
 foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
@@ -349,71 +388,51 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 
-# Detailed routing with access retries
-# On the A0 database the router can stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO never touched. Each net named loses its wires as well, inside an incremental global
-# route so that it keeps its guides, and the route is run again while new pins are named.
-set retry_limit 4
-proc detailed_route_with_retries {arguments} {
-    global block retry_limit
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$arguments} message options]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins {}
-        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-            lappend pins $pin
-        }
-        set pins [lsort -unique $pins]
-        if {$message ne "DRT-1231" || ![llength $pins]} {
-            return -options $options $message
-        }
-        if {$attempt == $retry_limit} {
-            error "B0 ECO: DRT-1231 in each of $attempt detailed routes, last on [join $pins {, }]"
-        }
-
-        global_route -start_incremental
-        set nets {}
-        foreach pin $pins {
-            regexp {^(.*)/([^/]+)$} $pin -> owner terminal
-            if {$owner eq "PIN"} {
-                set term [$block findBTerm $terminal]
-            } elseif {[set inst [$block findInst $owner]] ne "NULL"} {
-                set term [$inst findITerm $terminal]
-            } else {
-                set term NULL
-            }
-            if {$term eq "NULL"} {
-                error "B0 ECO: no pin $pin in the database"
-            }
-            set net [$term getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend nets [$net getName]
-            }
-        }
-        global_route -end_incremental
-        if {![llength $nets]} {
-            error "B0 ECO: DRT-1231 again on [join $pins {, }], whose nets have no wires left"
-        }
-        puts "B0 ECO: detailed route $attempt stopped with DRT-1231 on [join $pins {, }]"
-        puts "B0 ECO: wires destroyed on [join $nets {, }]"
+# Detailed routing; on DRT-1231 the pins named are added to access_pins.txt and the session
+# stops with a message that make's retry loop reads.
+proc detailed_route_once {arguments} {
+    global access_file access_pins
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message options]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        return
     }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        lappend pins $pin
+    }
+    set pins [lsort -unique $pins]
+    if {$message ne "DRT-1231" || ![llength $pins]} {
+        return -options $options $message
+    }
+    set new {}
+    foreach pin $pins {
+        if {[lsearch -exact $access_pins $pin] < 0} {
+            lappend new $pin
+        }
+    }
+    if {![llength $new]} {
+        error "B0 ECO: DRT-1231 again on [join $pins {, }], whose nets were already routed again"
+    }
+    set channel [open $access_file a]
+    puts $channel [join $new \n]
+    close $channel
+    # The error's text reaches only the terminal, so the line that make reads is printed first.
+    puts "B0 ECO: DRT-1231 retry: detailed route stopped on [join $new {, }]"
+    error "B0 ECO: DRT-1231 retry: detailed route stopped on [join $new {, }]"
 }
 
 set route_arguments [list \
     -output_drc $out/eco_drc.rpt -verbose 1]
-detailed_route_with_retries $route_arguments
+detailed_route_once $route_arguments
 
 for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas -report_file $out/eco_antennas.rpt]} {
         break
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 2 -ratio_margin 30
-    detailed_route_with_retries $route_arguments
+    detailed_route_once $route_arguments
 }
 check_antennas -report_file $out/eco_antennas.rpt
 if {![design_is_routed]} {
