@@ -449,8 +449,9 @@ the synthesis of commit 202cec3 gives 99,585 cells, of which 91,709 are logic ce
 ties aside), and 1.10 mm2. The planned size in the specification is therefore corrected to about
 100,000 cells with LOCATORS = 6. The
 locked sign-off ceiling of 74,000 cells, with its 1.5 allowance, still holds this count. The die
-grows with it, since the floorplan keeps 45% utilization: the floorplan script derives the
-outline from the synthesized cell area at 3:2.
+grew with it, and the outline is now fixed in the floorplan script at 3,240 x 2,160 um (3:2,
+7.00 mm2), the die area that the sign-off limits set; the script reports the utilization that
+this gives.
 
 Known limits
 ------------
@@ -461,6 +462,20 @@ Known limits
   of the frame's end, since the egress needs them only at the frame's last client word. The
   write-back of a row must drain before the next row's search ends; the corrector takes a word
   at most every second cycle and the buffer every third, which leaves several hundred cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 56fc205 (rtl/ and design.json as of that commit). The last open
+question was the write-back handshake (the row corrector's wb_address through the frame buffer's
+wb_ready to the corrector's discard count), which missed setup by 2.274 ns at the sign-off of
+run 34. That path's miss came from a hold buffer of the tree stage and adverse clock skew, not
+from its logic depth; with the write-back request held at the stack's west end (0e1170f) on run
+34's floorplan, the tree stage of run 39 has its worst path on a clock gate's enable
+(-0.164 ns, from u_rs_solver.window), and the discard count is not among its ten worst core_clk
+endpoints. From this commit on, an
+RTL change needs a reason from a report, a review finding or a failing test, named in its
+commit message.
 
 Test, spares and the B0 stepping
 --------------------------------
