@@ -423,8 +423,11 @@ proc detailed_route_once {arguments} {
     error "B0 ECO: DRT-1231 retry: detailed route stopped on [join $new {, }]"
 }
 
+# The router also works the violations that A0's route left, so its passes are capped as in A0's
+# route and ECO stages (twenty, or FECRX_ROUTE_ITERATIONS); its default of 64 would run for hours.
+set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 20}]
 set route_arguments [list \
-    -output_drc $out/eco_drc.rpt -verbose 1]
+    -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 detailed_route_once $route_arguments
 
 for {set round 0} {$round < 3} {incr round} {
