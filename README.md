@@ -22,7 +22,8 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The full design has been routed to GDS
+The design is not signed off. The RTL is frozen at commit 56fc205 (plan, RTL freeze): from there
+on, an RTL change names the report, review finding or failing test that calls for it. The full design has been routed to GDS
 five times (runs 29 to 32 and 34), and the whole sign-off run has judged runs 29, 31, 32 and 34.
 Run 34 is commit e29fa75 from synthesis, with the ECO stage's flow/eco.tcl of fe8f17d; every miss
 of its sign-off run stands in signoff/pending with its figure (runs/r34_stack_crossings.rst):
@@ -148,7 +149,9 @@ judges B0.
   wb_address through the frame buffer's wb_ready and back to its discard count), through a
   1.3 to 2.0 ns hold buffer of the tree stage and 0.5 to 2.5 ns of adverse skew. 0e1170f takes
   it off the worst paths on the tree stage's estimates (run 35) but has not been routed on run
-  34's floorplan. RTL freeze waits for this: the handshake may still need a register stage.
+  34's floorplan. At the tree stage of run 39 (that change on run 34's floorplan) the worst path
+  is a clock gate's enable at -0.164 ns and the discard count is off the ten worst endpoints, so
+  the RTL was frozen without a register stage on the handshake.
 - Clock tree: on the guides, clock nets in the stack's channels are detoured (one level-4 net
   from 0.36 to 1.27 pF), so the branches behind them arrive late and their clock pins see slews
   up to 3.96 ns (pulse-width miss of 4.44 ns at ss, port skew 1.512 ns, sign-off of run 34). The
@@ -172,4 +175,3 @@ judges B0.
   reading the RTL: the row corrector uses wb_old_flip only in the cycle after wb3_valid, when it
   holds the same word either way. abort_tag inverted in the row syndrome's stop request has no
   test that catches it (runs/r13_cut_frames.rst argues that no port can see it).
-- RTL freeze is not declared.
