@@ -22,7 +22,13 @@
 #
 # Each round is routed again incrementally and measured on the new guides. Only tree buffers,
 # delay cells and the branches' input pins change, so the logic is untouched; the cells that a
-# branch no longer uses are removed.
+# branch no longer uses are removed at the start of the next step.
+#
+# A step (the leaves or the gates of a round) is kept only if it lowers the spread: the sum over
+# branches of registers times the part of the offset beyond the tolerance. On run 36's guides
+# (5,986 tracks of overflow) the rounds diverged (setup -7.975 to -7.633 ns, hold -5.110 ns); a step
+# that raises the spread is undone (its inputs back on their nets, its cells removed) and the
+# balancing stops there.
 
 proc rb_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -52,6 +58,54 @@ proc rb_is_tree_buffer {inst} {
 proc rb_location {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Edits of the current step, in order, so that the step can be undone: an input moved off a
+# net, a cell or a net created. Cells that a branch no longer uses wait in rb_orphans.
+set ::rb_log {}
+set ::rb_orphans {}
+set ::rb_predictions {}
+proc rb_move_input {input net} {
+    lappend ::rb_log [list connect $input [$input getNet]]
+    lappend ::rb_orphans [$input getNet]
+    $input disconnect
+    $input connect $net
+}
+
+proc rb_created {kind object} {
+    lappend ::rb_log [list $kind $object]
+}
+
+proc rb_undo_step {} {
+    set moved 0
+    foreach entry [lreverse $::rb_log] {
+        lassign $entry kind object net
+        switch $kind {
+            connect {
+                $object disconnect
+                $object connect $net
+                incr moved
+            }
+            inst {
+                odb::dbInst_destroy $object
+            }
+            net {
+                odb::dbNet_destroy $object
+            }
+        }
+    }
+    set ::rb_log {}
+    set ::rb_orphans {}
+    return $moved
+}
+
+proc rb_remove_orphans {counters_name} {
+    upvar $counters_name counters
+    foreach net [lsort -unique $::rb_orphans] {
+        rb_remove_unused $net counters(removed)
+    }
+    set ::rb_orphans {}
+    set ::rb_log {}
 }
 
 # A leaf whose net also drives tree buffers or gates would move their branches too: on run 34's
@@ -115,6 +169,10 @@ proc rb_branches {} {
 # Removes a tree cell whose output drives nothing but dummy loads, and then its driver, upwards
 proc rb_remove_unused {net removed_name} {
     upvar $removed_name removed
+    # A net named twice may be gone by the first removal's walk upwards.
+    if {$net ne "NULL" && [[ord::get_db_block] findNet [$net getName]] ne $net} {
+        return
+    }
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
             return
@@ -189,10 +247,7 @@ proc rb_advance {input late tap_cell tap_ns wire_ns_per_um max_distance_um count
         set bypass_arrival $above
     }
     if {$bypass_net ne "NULL"} {
-        set old [$input getNet]
-        $input disconnect
-        $input connect $bypass_net
-        rb_remove_unused $old counters(removed)
+        rb_move_input $input $bypass_net
         incr counters(bypassed)
         if {$bypass_arrival - $wanted < 0.15} {
             return
@@ -246,17 +301,16 @@ proc rb_advance {input late tap_cell tap_ns wire_ns_per_um max_distance_um count
     lappend ::rb_predictions [list $input $best_estimate]
     incr counters(taps)
     set name "clock_tap_$counters(taps)"
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    rb_created net $tap_net
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
+    rb_created inst $tap
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block ${name}_net]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $tree_net
     [$tap findITerm X] connect $tap_net
-    set old [$input getNet]
-    $input disconnect
-    $input connect $tap_net
-    rb_remove_unused $old counters(removed)
+    rb_move_input $input $tap_net
 }
 
 # An early branch: delay cells at its input, coarse while early by more than coarse_ns, at most
@@ -272,15 +326,18 @@ proc rb_delay {input early coarse_cell coarse_ns fine_cell fine_ns counters_name
         set step [expr {$early > $coarse_ns ? $coarse_ns : $fine_ns}]
         incr counters(delays)
         set name clock_route_delay_$counters(delays)
+        set net [odb::dbNet_create $block ${name}_net]
+        rb_created net $net
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        rb_created inst $delay
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         set above [$input getNet]
-        $input disconnect
         [$delay findITerm A] connect $above
         [$delay findITerm X] connect $net
+        lappend ::rb_log [list connect $input $above]
+        $input disconnect
         $input connect $net
         set early [expr {$early - $step}]
     }
@@ -292,6 +349,7 @@ proc rb_summary {label tolerance} {
     set late_registers 0
     set early 0
     set worst 0.0
+    set spread 0.0
     set offsets {}
     dict for {key entry} $branches {
         lassign $entry input pins
@@ -303,6 +361,7 @@ proc rb_summary {label tolerance} {
             incr early
         }
         set worst [expr {max($worst, abs($offset))}]
+        set spread [expr {$spread + [llength $pins] * max(0.0, abs($offset) - $tolerance)}]
         lappend offsets [list $offset $key [llength $pins]]
     }
     set offsets [lsort -real -index 0 $offsets]
@@ -310,16 +369,19 @@ proc rb_summary {label tolerance} {
         lassign $entry offset key count
         puts [format "  %-6s %-50s %4d registers %+.3f ns" {*}$key $count $offset]
     }
-    puts [format "Clock at global route, %s: free core_clk registers' mean %.3f ns; %d of %d branches late by more than %.2f ns (%d registers), %d early; largest offset %.3f ns" \
-        $label $target $late [dict size $branches] $tolerance $late_registers $early $worst]
-    return [list $branches $target]
+    puts [format "Clock at global route, %s: free core_clk registers' mean %.3f ns; %d of %d branches late by more than %.2f ns (%d registers), %d early; largest offset %.3f ns; spread %.1f register-ns" \
+        $label $target $late [dict size $branches] $tolerance $late_registers $early $worst $spread]
+    return [list $branches $target $spread]
 }
 
+# Every placed cell but the new ones, and those resized in this step (rb_free), is held while the
+# new cells are legalized.
+set ::rb_free [dict create]
 proc rb_lock_existing {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_tap_* [$inst getName]]
-            && ![string match clock_route_delay_* [$inst getName]]} {
+            && ![string match clock_route_delay_* [$inst getName]] && ![dict exists $::rb_free [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -350,17 +412,89 @@ proc rb_route_round {} {
     set ::rb_predictions {}
 }
 
+# Clock nets that the guides made slow
+# A detoured clock net keeps the driver that the tree stage chose for its placement length: in
+# run 34's sign-off, 165 clock pins saw more than the 150 ps allowed at tt (up to 3.96 ns). A
+# clock buffer whose loads see more than limit_ns at the slow corner on the guides is swapped
+# for the next drive strength (clkbuf_1 to 16), up to steps times, ahead of the balancing, which
+# then measures the faster branches. This mends the driver's part of the slew only; the wire's
+# own RC on a long detour stays.
+proc rb_upsize_slow_clock_drivers {limit_ns steps} {
+    set block [ord::get_db_block]
+    set sizes {1 2 4 8 16}
+    set swapped 0
+    set left {}
+    for {set step 1} {$step <= $steps} {incr step} {
+        global_route -start_incremental -allow_congestion
+        set changed 0
+        set left {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+                continue
+            }
+            set driver [rb_driver $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {![regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} [[$inst getMaster] getName] -> size]} {
+                continue
+            }
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set value [get_property [rb_pin $iterm] slew_max]
+                if {$value ne "" && $value < 1e6} {
+                    set worst [expr {max($worst, $value)}]
+                }
+            }
+            if {$worst <= $limit_ns} {
+                continue
+            }
+            set index [lsearch -exact $sizes $size]
+            if {$index < 0 || $index == [llength $sizes] - 1} {
+                lappend left [list $worst [$net getName]]
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $sizes [expr {$index + 1}]]]
+            dict set ::rb_free [$inst getName] 1
+            incr changed
+        }
+        if {$changed} {
+            rb_route_round
+            set ::rb_free [dict create]
+        } else {
+            global_route -end_incremental -allow_congestion
+        }
+        incr swapped $changed
+        puts "Clock nets at global route, step $step: $changed drivers upsized for a load slew over $limit_ns ns at the slow corner"
+        if {!$changed} {
+            break
+        }
+    }
+    set left [lsort -real -decreasing -index 0 $left]
+    puts [format "Clock nets at global route: %d drivers upsized; %d nets still over %.2f ns behind a clkbuf_16%s" \
+        $swapped [llength $left] $limit_ns \
+        [expr {[llength $left] ? [format " (worst %s at %.3f ns)" [lindex $left 0 1] [lindex $left 0 0]] : ""}]]
+}
+
 proc rebalance_clock_at_global_route {tolerance rounds max_distance_um} {
     set ::rb_predictions {}
     array set counters {taps 0 untapped 0 bypassed 0 removed 0 delays 0}
     estimate_parasitics -global_routing
-    lassign [rb_summary "before" $tolerance] branches target
+    lassign [rb_summary "before" $tolerance] branches target spread
+    set ::rb_log {}
+    set ::rb_orphans {}
+    set undone 0
 
     # Each round works on the free leaves first, then on the gates: a gate's clock comes from the
     # free tree, so it is measured again after its leaf has moved.
-    for {set round 1} {$round <= $rounds} {incr round} {
+    for {set round 1} {$round <= $rounds && !$undone} {incr round} {
         foreach kind {leaf gate} {
             global_route -start_incremental -allow_congestion
+            rb_remove_orphans counters
             set ::rb_taps_per_net [dict create]
             dict for {key entry} $branches {
                 if {[lindex $key 0] ne $kind} {
@@ -375,12 +509,28 @@ proc rebalance_clock_at_global_route {tolerance rounds max_distance_um} {
                 }
             }
             rb_route_round
-            lassign [rb_summary "round $round, ${kind}s" $tolerance] branches target
+            set last [list $branches $target $spread]
+            lassign [rb_summary "round $round, ${kind}s" $tolerance] branches target spread
+            if {$spread > [lindex $last 2]} {
+                global_route -start_incremental -allow_congestion
+                set moved [rb_undo_step]
+                rb_route_round
+                puts [format "Clock at global route: round %d's %s step raised the spread from %.1f to %.1f register-ns; undone (%d inputs moved back), balancing stopped" \
+                    $round $kind [lindex $last 2] $spread $moved]
+                lassign [rb_summary "after undoing round $round, ${kind}s" $tolerance] branches target spread
+                set undone 1
+                break
+            }
         }
         puts "Clock at global route: [array get counters]"
     }
-    puts [format "Clock at global route: %d taps, %d late branches without an earlier pin, %d delay chains shortened, %d cells removed, %d delay cells added" \
-        $counters(taps) $counters(untapped) $counters(bypassed) $counters(removed) $counters(delays)]
+    global_route -start_incremental -allow_congestion
+    rb_remove_orphans counters
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts [format "Clock at global route: %d taps, %d late branches without an earlier pin, %d delay chains shortened, %d cells removed, %d delay cells added%s" \
+        $counters(taps) $counters(untapped) $counters(bypassed) $counters(removed) $counters(delays) \
+        [expr {$undone ? " (the undone step's edits counted too)" : ""}]]
 }
 
 # Hold buffers that the balanced tree no longer needs
