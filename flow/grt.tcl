@@ -24,6 +24,9 @@ puts "Clock tree on global-route parasitics, before balancing:"
 estimate_parasitics -global_routing
 report_clock_arrivals
 report_timing_summary slow
+# Clock drivers whose loads see more than 0.25 ns at ss on the guides go up a size first (two
+# steps), so that the balancing measures the faster branches.
+rb_upsize_slow_clock_drivers 0.25 2
 rebalance_clock_at_global_route 0.15 3 1200
 # The clock report after balancing runs in a session of its own (make clock-report STAGE=grt): in
 # this session, after the balancing's edits, it stopped with STA-2201 on run 34's guides.
