@@ -82,8 +82,14 @@ $(BUILD)/place.odb: $(BUILD)/global.odb $(BUILD)/place.hash
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.hash
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 
+# When the clock balancing ends worse than it began, grt.tcl leaves grt_unbalanced.txt and the
+# global route from before it (grt_first.odb) becomes the stage's database.
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.hash
+	rm -f $(BUILD)/grt_unbalanced.txt $(BUILD)/grt_balanced.odb
 	$(OPENROAD) -log $(BUILD)/grt.log flow/grt.tcl
+	if [ -f $(BUILD)/grt_unbalanced.txt ]; then \
+	    mv $(BUILD)/grt.odb $(BUILD)/grt_balanced.odb && cp $(BUILD)/grt_first.odb $(BUILD)/grt.odb; \
+	    echo "grt: $$(cat $(BUILD)/grt_unbalanced.txt); grt_first.odb taken"; fi
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl

@@ -485,6 +485,7 @@ proc rebalance_clock_at_global_route {tolerance rounds max_distance_um} {
     array set counters {taps 0 untapped 0 bypassed 0 removed 0 delays 0}
     estimate_parasitics -global_routing
     lassign [rb_summary "before" $tolerance] branches target spread
+    set initial_spread $spread
     set ::rb_log {}
     set ::rb_orphans {}
     set undone 0
@@ -531,6 +532,8 @@ proc rebalance_clock_at_global_route {tolerance rounds max_distance_um} {
     puts [format "Clock at global route: %d taps, %d late branches without an earlier pin, %d delay chains shortened, %d cells removed, %d delay cells added%s" \
         $counters(taps) $counters(untapped) $counters(bypassed) $counters(removed) $counters(delays) \
         [expr {$undone ? " (the undone step's edits counted too)" : ""}]]
+    lassign [rb_summary "at the end" $tolerance] branches target spread
+    return [list $initial_spread $spread]
 }
 
 # Hold buffers that the balanced tree no longer needs

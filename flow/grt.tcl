@@ -27,7 +27,7 @@ report_timing_summary slow
 # Clock drivers whose loads see more than 0.25 ns at ss on the guides go up a size first (two
 # steps), so that the balancing measures the faster branches.
 rb_upsize_slow_clock_drivers 0.25 2
-rebalance_clock_at_global_route 0.15 3 1200
+lassign [rebalance_clock_at_global_route 0.15 3 1200] spread_before spread_after
 # The clock report after balancing runs in a session of its own (make clock-report STAGE=grt): in
 # this session, after the balancing's edits, it stopped with STA-2201 on run 34's guides.
 save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
@@ -53,3 +53,16 @@ report_region_utilization
 report_timing_summary slow
 write_guides $build/route.guide
 stage_done grt
+
+# Undoing a step does not give back the guides from before it: on run 39's guides the undone leaf
+# step left the spread at 4,548 register-ns against 2,967 before it (the incremental routes of other
+# nets had changed), and setup at -7.582 ns against -7.031. A balancing that ends with a larger
+# spread than it started with is not kept: make then takes grt_first.odb, the global route before
+# the upsizing and the balancing, as the stage's database (grt.odb of the balancing is kept as
+# grt_balanced.odb).
+if {$spread_after >= $spread_before} {
+    puts [format "Clock balancing not kept: spread %.1f register-ns at the end against %.1f before" $spread_after $spread_before]
+    set marker [open $build/grt_unbalanced.txt w]
+    puts $marker [format "spread %.1f register-ns after the balancing, %.1f before" $spread_after $spread_before]
+    close $marker
+}
