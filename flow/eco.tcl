@@ -57,6 +57,50 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
 
+# Hold endpoints that the repair leaves
+# repair_timing -hold stops within its margin on some endpoints (RSZ-0064: run 34's ECO left
+# -0.395 ns, and its sign-off -0.287 ns at ff, -0.566 ns at ss, on scan paths into the write-back
+# registers). Each endpoint still under the margin gets a delay cell at its own pin, when its
+# setup slack leaves room for the cell at the slow corner; three rounds at most.
+proc mend_hold {margin cell cell_setup_ns rounds} {
+    set mended 0
+    set no_room 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [dict create]
+        foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+            set pin [$path pin]
+            # Ports have no cell pin to put a delay cell before.
+            if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+                continue
+            }
+            dict set pins $pin [$path slack]
+        }
+        if {![dict size $pins]} {
+            break
+        }
+        set added 0
+        dict for {pin slack} $pins {
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup < $cell_setup_ns + $margin} {
+                incr no_room
+                continue
+            }
+            incr mended
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                -buffer_name mend_hold_$mended -net_name mend_hold_${mended}_net
+            incr added
+        }
+        puts "Hold mend, round $round: [dict size $pins] endpoints under $margin ns, $added delay cells added"
+        if {!$added} {
+            break
+        }
+    }
+    puts "Hold mend: $mended delay cells in all; an endpoint left for want of setup slack $no_room times (counted each round)"
+}
+mend_hold 0.0 sky130_fd_sc_hd__dlygate4sd3_1 1.5 3
+report_timing_summary fast
+
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -140,11 +184,15 @@ proc route_again {arguments} {
 }
 
 # The router also works every violation that the route stage left, so its passes are capped as
-# there, and antennas are repaired only on a clean route.
+# there.
 set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 20}]
 set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 route_again $route_arguments
 
+# Antennas only on a clean route
+# A trial on run 34's ECO database (not a flow run) repaired them on the route with its 713
+# violations: one round took the antenna nets from 1,200 to 135, but its six passes of detailed
+# routing ended with 1,795 violations. Each repair on a route with violations works them all again.
 for {set round 0} {$round < 3} {incr round} {
     if {([file exists $build/eco_drc.rpt] && [file size $build/eco_drc.rpt] > 0) || ![check_antennas -report_file $build/eco_antennas.rpt]} {
         break
