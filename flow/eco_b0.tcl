@@ -430,8 +430,25 @@ set route_arguments [list \
     -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 detailed_route_once $route_arguments
 
+# Antennas of the nets that the ECO routed
+# On run 34's database (606c1c4) the loop repaired every net over the ratio: A0's own 1,200 went
+# to 1,196 after one round of jumpers, and the route that followed went from 433 violations to 811.
+# A0's antenna misses are A0's, so a round is made only while a net that this ECO routed is
+# over the ratio.
+proc eco_antenna_nets {} {
+    global touched
+    set nets {}
+    foreach net [dict keys $touched] {
+        if {[check_antennas -net [$net getName]]} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
 for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas -report_file $out/eco_antennas.rpt]} {
+    set antenna_nets [eco_antenna_nets]
+    puts "B0 ECO: [llength $antenna_nets] of the ECO's [dict size $touched] nets over the antenna ratio"
+    if {![llength $antenna_nets]} {
         break
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 2 -ratio_margin 30
