@@ -57,4 +57,6 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 35     880278e   clock tree (databases lost)   -0.16     -0.227     +0.066     --         --        --          r36_clock_on_guides.rst
 36     6caf710   global route, clock           -7.633    -1,267     -5.110     5,986      --        --          r36_clock_on_guides.rst
                  balanced on the guides
+39     a53edca,  global route (balancing       -7.031    -308.1     -0.374     2,124      560       --          r39_balancing_kept_or_not.rst
+       d02bebe   not kept), detailed route
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -31,6 +31,12 @@ of its sign-off run stands in signoff/pending with its figure (runs/r34_stack_cr
 the write-back handshake), clocks and electrical are open. A0's hand-off views have been built
 from run 34's final database.
 
+Run 39 (this session's, runs/r39_balancing_kept_or_not.rst) is run 34's synthesis and floorplan
+with the write-back request held at the stack's west end (0e1170f), through global route at
+a53edca and bd42ca0 and detailed route at d02bebe: tree stage -0.164 ns, global-route overflow
+2,124 tracks against run 34's 3,248, and 560 routing violations after ten passes against 825.
+Its ECO, finish and sign-off have not run, so the sign-off figures below are still run 34's.
+
 What holds the design back is routing in and round the frame-buffer stack and the list RAM, and
 clock nets that global routing detours in the stack's channels, which leave gated branches up to
 2.9 ns late. The global-route stage now balances the clock branches again on the guides (commits
@@ -64,10 +70,10 @@ below name the run in [runs/](runs/README.rst) and the commit that gave them.
 | RTL against netlist | sign-off's rtl check | PASS, 6 of 6 items (sign-off of run 34) | met on run 34 |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,706 flops, one of 1,694 and one of 161, all shift in simulation (run 34's final database) | met at placement |
 | No unknown control output after reset | four-state simulation | none in 392 cycles on the synthesized netlist (run 34) | met |
-| Signals on met1 to met4 | global route without overflow | 3,248 tracks over, 2,132 where a macro leaves no track (run 34); 5,135 (run 32) | open: routing |
+| Signals on met1 to met4 | global route without overflow | 2,124 tracks over (run 39, a53edca); 3,248, 2,132 where a macro leaves no track (run 34) | open: routing |
 | Static IR drop | at most 3% per rail | 17.2 mV (0.96%), met5 straps fed at the block's edges, 226.8 mW from the bench workload (sign-off of run 34; power 4 of 4 and ir 2 of 2 pass) | met on run 34 |
 | DRC, LVS, antennas | clean | 735 routing violations (601 shorts), 617 by the deck (m2.2 353, m1.2 184), 7 LVS shorts and 2,544 wires at the SRAMs' inner met1, 1,200 antenna nets (sign-off of run 34); run 32: 2,182, 1,962, 4 shorts, 1,078 | open |
-| B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; on run 31's routed database the ECO wired the two changes with 22 and 10 spare gates; after DRT-1231 the router's retry worked the whole design again and was stopped after 2 h 34 min (92c9213) | open |
+| B0 stepping | two metal-only ECOs | 12 of 12 B0 bench runs on the RTL; base-layer comparison and its cases; on run 34's routed database the ECO wired the two changes with 22 and 10 spare gates and routed with 433 violations after twenty passes; its jumper round over A0's antenna nets made it worse and the run was stopped (606c1c4) | open |
 
 `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
 exceptions, taps) in CI.
@@ -142,9 +148,10 @@ judges B0.
 - Routing in and round the frame-buffer stack. Run 34's global route overflows by 3,248 tracks,
   2,132 of them where a macro leaves no track, at the row channels' edges, round the list RAM
   and along the stack's west edge; its detailed route and ECO leave 735 violations, most round
-  the list RAM's west half and over the stack's middle column. Run 36 (0e1170f with the list RAM
-  unmirrored) overflowed by 5,986 all over the stack's channels; which change caused the overflow
-  outside the list RAM's corner is not separated.
+  the list RAM's west half and over the stack's middle column. Run 39 (0e1170f on run 34's
+  floorplan, list RAM mirrored) overflows by 2,124, about 500 of them round the list RAM and 200
+  to 400 along each row channel's edges; run 36's 5,986 came from unmirroring the list RAM
+  (runs/r39_balancing_kept_or_not.rst).
 - Setup: -2.274 ns at sign-off of run 34 on the write-back handshake (the row corrector's
   wb_address through the frame buffer's wb_ready and back to its discard count), through a
   1.3 to 2.0 ns hold buffer of the tree stage and 0.5 to 2.5 ns of adverse skew. 0e1170f takes
@@ -155,20 +162,33 @@ judges B0.
 - Clock tree: on the guides, clock nets in the stack's channels are detoured (one level-4 net
   from 0.36 to 1.27 pF), so the branches behind them arrive late and their clock pins see slews
   up to 3.96 ns (pulse-width miss of 4.44 ns at ss, port skew 1.512 ns, sign-off of run 34). The
-  balancing on the guides corrects the arrivals where the overflow is moderate and diverged on
-  run 36's guides (hold -5.110 ns); correcting 60% of each offset a round did not help on run
-  34's guides, and nothing repairs the slew of a detoured clock net. After it, report_clock_arrivals in the same session stops with STA-2201,
-  cause not found; make clock-report STAGE=grt reports in a session of its own.
+  balancing on the guides took setup from -4.293 to about -2.1 ns on run 34's guides but
+  diverged on run 36's and run 39's: its taps load the nets they hang from, and on run 39's guides
+  the first step moved the free registers' mean by 0.86 ns. Undoing a step does not give the
+  guides back (incremental routing moves other nets), so the stage keeps a balancing only if it
+  ends with a smaller spread than it began with, and otherwise takes the global route from
+  before it (d02bebe); run 39 was routed without it. Upsizing a slow clock net's driver
+  mends few (5 drivers on run 39's guides); 128 clock nets stay over 0.25 ns at ss behind a
+  clkbuf_16, and nothing splits them yet. After the balancing, report_clock_arrivals in the same
+  session stops with STA-2201, cause not found; make clock-report STAGE=grt reports in a session
+  of its own.
 - Hold: -0.287 ns at ff, -0.531 ns at tt and -0.566 ns at ss on scan paths into the write-back
   registers after the ECO stage (sign-off of run 34). Hold repair after the tree adds about
-  3,000 buffers (3,033 in run 34), some of them on setup-critical paths.
+  3,000 buffers (3,033 in run 34), some of them on setup-critical paths. The ECO stage now puts
+  a delay cell at each hold endpoint that its repair leaves, where setup has room (94649e1); on
+  run 34's routed database, in a trial outside the flow, the stage's repair reached +0.050 ns of
+  hold with 1,883 buffers and setup -1.489 ns before routing. Not yet in a full run.
 - Slew and capacitance: 500 pins over the slew limit at ss and 142 over the capacitance limit
   (run 34). The ECO stage now runs repair_design on the extracted wires (1dda060); on run 34's
   routed database it left 230 of 469 report lines.
 - Antennas: the route and ECO stages repair them only on a route without violations (1,200 nets,
   run 34).
-- The B0 ECO's detailed route after DRT-1231 works the whole design again instead of the ECO's
-  nets, so B0 has no routed database, no sign-off run and no hand-off views.
+- B0 has no routed database, no sign-off run and no hand-off views. Each B0 detailed route is
+  now a session of its own, and pins named by DRT-1231 are routed again in the next (4bf52bd);
+  on run 34's routed database the first route met no DRT-1231 and ended at 433 violations after
+  twenty passes, but the jumper round over all of A0's 1,200 antenna nets left 1,196 and raised
+  the violations to 811, and that run was stopped. The antenna rounds now cover the ECO's own
+  nets only (8ca8cde), which has not run yet.
 - `make signoff` has not run as one command from a clean checkout.
 - Two control mutants survive (signoff's mutants check passes at 90% in control, sign-off of run
   34). wb3_valid stuck at 1 as the enable of wb_old_flip cannot be seen at the outputs, by
