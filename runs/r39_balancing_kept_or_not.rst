@@ -117,6 +117,16 @@ half and the channel north of it), 58 at the stack's west edge by SRAM 3 (960, 7
 south edge (1,440, 0). The route stage skipped antenna repair (1,257 nets over the ratio). The
 layout picture is r39_route.png.
 
+The flow's own extraction of the routed database (flow/extract.tcl's commands, run by hand into
+/tmp) timed at ss in a session with both corners: setup -7.415 ns (TNS -179.5 ns), hold
+-0.388 ns; run 34's routed database gave -3.657 and -1.607 ns the same way. The worst path is
+still the global route's: u_egress.count3_zeros[1] through a buf_16 (wire5596, at 2,435, 1,613 um,
+under the keep-out's south edge) whose net reaches 769 um west to a maj3_1 (_096608_, at
+1,671, 1,744 um, against the list RAM's west edge), which takes 8.793 ns, and five more maj3_1
+to u_egress.frame_zeros[17]. The egress's zero counts are split across the list RAM's corner, the
+area where routing is worst; the ECO stage's repair_design would buffer the net, and placement
+could keep the egress's frame counts together.
+
 Run 39 stops here in this session: its ECO, finish and sign-off are not run. What the list RAM's
 corner needs is room at its pins: port 0's 74 pins face the 48 um channel to the north, where
 the router's shorts against the macro gather.

@@ -44,9 +44,8 @@ clock nets that global routing detours in the stack's channels, which leave gate
 (commit 6caf710, from the floorplan, with the write-back request held at the stack's west end,
 0e1170f, and the list RAM unmirrored, f81e57f) overflowed by 5,986 tracks at global route against
 3,248, missed setup by 7.975 ns, and the balancing did not converge on its guides
-(runs/r36_clock_on_guides.rst). The list RAM is mirrored again (954a83c); 0e1170f, the balancing
-and repair_design in the ECO stage (1dda060) have not yet run on run 34's floorplan. The figures
-below name the run in [runs/](runs/README.rst) and the commit that gave them.
+(runs/r36_clock_on_guides.rst). The list RAM is mirrored again (954a83c). The figures below name
+the run in [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -108,8 +107,9 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases. It passed in 40 minutes at commit 954a83c (clean clone, empty HOME, four threads, beside a
-trial of the clock balancing); later commits change only run records, the plan and the README.
+base-layer comparison's cases. It passed in 45 minutes at commit 94649e1 (clean clone, empty
+HOME, three threads, beside run 39's route); later commits change only run records and the
+README.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
