@@ -40,7 +40,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: b0-sources b0 handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
+.PHONY: release b0-sources b0 handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
         scan-check scan-check-cases base-layer-check base-layer-cases b0-hold-cases synth scan floorplan pdn global place cts grt route \
         final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
@@ -325,19 +325,25 @@ ci:
 # four-state simulation, scan shift through every chain, and the clock report of the final tree;
 # then B0 on A0's final database, its hand-off views, its sign-off and the base-layer comparison.
 # The runs follow each other, since a whole sign-off run beside an ECO ran out of memory (run 42).
+# SIGNOFF_FLAGS is passed to both sign-off runs; `make release` is this with the release bars
+# (--release), under which any open item fails.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final views
 	@status=0; \
-	signoff run signoff/fecrx.toml --record --out build/signoff-full || status=1; \
+	signoff run signoff/fecrx.toml --record $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) clock-report STAGE=final || status=1; \
 	$(MAKE) b0 handoff-b0 || status=1; \
-	signoff run signoff/fecrx_b0.toml --record --out build/signoff-b0 || status=1; \
+	signoff run signoff/fecrx_b0.toml --record $(SIGNOFF_FLAGS) --out build/signoff-b0 || status=1; \
 	$(MAKE) base-layer-check || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(BUILD)

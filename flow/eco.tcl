@@ -216,9 +216,10 @@ proc route_again {arguments} {
 }
 
 # The router also works every violation that the route stage left, so its passes are capped as
-# there.
+# there. Access vias stand inside their pins' li1, as in the route stage.
 set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 20}]
-set route_arguments [list -output_drc $build/${to}_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
+set route_arguments [list -output_drc $build/${to}_drc.rpt -verbose 1 -droute_end_iter $route_iterations \
+    -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1]
 route_again $route_arguments
 
 # Antennas only on a clean route

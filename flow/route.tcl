@@ -14,9 +14,16 @@ read_constraints
 # What it leaves is in route_drc.rpt and listed by the routing check; the violations after each
 # iteration are written beside it, for locating what a stopped run left.
 set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 10}]
+# Every access via stands inside its pin's li1 (via-in-pin on li1), so that B0's route, which
+# routes the pins of its changed nets again under the same rule, leaves li1 as A0 drew it. Without
+# the rule, run 47's B0 moved 18 A0 vias whose li1 enclosure stood 5 nm outside the pin, and li1
+# differed there. A trial of the rule from run 42's global route (run 45) left 71,050, 25,080 and
+# 21,683 violations after three passes (68,713, 22,530 and 20,092 without it) and no pin without an
+# access point.
 set route_arguments [list \
     -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1 \
-    -droute_end_iter $route_iterations -drc_report_iter_step 1]
+    -droute_end_iter $route_iterations -drc_report_iter_step 1 \
+    -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1]
 detailed_route {*}$route_arguments
 write_db $build/route_first.odb
 
