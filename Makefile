@@ -325,20 +325,21 @@ ci:
 # four-state simulation, scan shift through every chain, and the clock report of the final tree;
 # then B0 on A0's final database, its hand-off views, its sign-off and the base-layer comparison.
 # The runs follow each other, since a whole sign-off run beside an ECO ran out of memory (run 42).
-# SIGNOFF_FLAGS is passed to both sign-off runs; `make release` is this with the release bars
-# (--release), under which any open item fails.
-SIGNOFF_FLAGS ?=
+# SIGNOFF_FLAGS is passed to both sign-off runs. `make release` runs the same with the release bars
+# (--release), under which any open item fails; the command takes --release only without --record,
+# and compares the figures with runs/signoff.csv, so a release follows a recorded run.
+SIGNOFF_FLAGS ?= --record
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final views
 	@status=0; \
-	signoff run signoff/fecrx.toml --record $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
+	signoff run signoff/fecrx.toml $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) clock-report STAGE=final || status=1; \
 	$(MAKE) b0 handoff-b0 || status=1; \
-	signoff run signoff/fecrx_b0.toml --record $(SIGNOFF_FLAGS) --out build/signoff-b0 || status=1; \
+	signoff run signoff/fecrx_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0 || status=1; \
 	$(MAKE) base-layer-check || status=1; \
 	exit $$status
 

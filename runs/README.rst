@@ -86,4 +86,12 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 47 B0  e85f572   B0 on run 47's final          --         --         --         --         18        --          r44_eco_extraction_b0_held_nets.rst
                  database; base layers FAIL
                  (18 li1 polygons)
+48     c022eaf   sign-off (make release from   -6.897     -173.0     -0.002     2,124      189       1.58 mm2    r48_clean_checkout_via_in_pin.rst
+                 a clean checkout; sign-off
+                 runs apart)
+48 B0  c022eaf   B0 on run 48's final          --         --         --         --         29        --          r48_clean_checkout_via_in_pin.rst
+                 database; base layers PASS
+49     c022eaf   placement, congestion probe   +0.051     --         +0.154     2,135      --        --          r49_list_ram_address.rst
+                 (trial: list RAM's port 1
+                 address held at its select)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

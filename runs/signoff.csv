@@ -7,11 +7,11 @@ fecrx,core_area_um2,6.93792e+06
 fecrx,die_area_um2,6.9984e+06
 fecrx,excepted_endpoints,10142
 fecrx,exceptions,8
-fecrx,hold_slack_ns,0.013843
+fecrx,hold_slack_ns,-0.001886
 fecrx,max_delays_ns,12
 fecrx,period_ns,12.003
-fecrx,power_mw,223.705
-fecrx,setup_slack_ns,-9.3134
+fecrx,power_mw,223.725
+fecrx,setup_slack_ns,-6.89704
 fecrx,synth_cells,100765
 fecrx,timed_endpoints,171432
-fecrx,wire_length_um,7.44462e+06
+fecrx,wire_length_um,7.43554e+06
