@@ -20,10 +20,10 @@ base layers. Both sign-off runs stopped at once with::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-since the Makefile passed --release together with --record. The two sign-off runs were then
-started on their own on the same build with --record alone, A0 first and B0 after it (a B0 run started beside
-A0's was stopped by a memory guard at 4.1 GB free). The Makefile now passes --record by default
-and --release alone for `make release`.
+since the Makefile passed --release together with --record. The two sign-off runs were then started
+on their own on the same build with --record alone, A0 first and B0 after it (a B0 run started
+beside A0's was stopped by a memory guard at 4.1 GB free). The Makefile now passes --record by
+default and --release alone for `make release`.
 
 Global routing was that of runs 39 and 40 to the track (2,124 tracks of overflow, -7.582 ns on
 its estimate). The rule cost the route stage little:
@@ -88,7 +88,23 @@ routed its 98 nets with A0's other wiring held. The route ended at 29 violations
     PASS 67/20 li1.drawing: 14853557 shapes, 0 polygons differ, 0.0000 um2
     BASE LAYERS PASS: all 27 layers present match (154 s)
 
-B0's sign-off figures are in the README and in signoff/pending under fecrx_b0.
+B0's sign-off gave SIGNOFF OPEN with 23 checks passed: frozen 6 of 6, equiv 6 of 6 against the
+patched RTL, bench 16 of 16 (latency 2,048 and 4,544 cycles), gatesim 24 of 24. Its misses are
+A0's and those of the ECO's own nets:
+
+=====================================  ============================  ============================
+Check                                  A0, run 48                    B0, run 48
+=====================================  ============================  ============================
+setup at ss / hold at tt               -6.897 / -0.002 ns            -6.897 / -0.002 ns
+router's faults / shorts               195 / 15                      213 / 25
+DRC by the deck                        49                            53 (m1.2 30)
+LVS shorts                             1                             6
+antenna nets                           1,239                         1,241
+slew / capacitance pins over at ss     216 / 72                      233 / 74
+=====================================  ============================  ============================
+
+The ECO's new faults lie between its nets and A0's held wires near the spare groups in the
+corrector's area (b0_correction_enable_15, u_rs_corrector.codeword_solved_count[19]).
 
 Not run
 -------
