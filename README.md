@@ -111,8 +111,9 @@ script and its bad cases, `signoff run --early` on the placed database, the four
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
 base-layer comparison's cases, and the cases of the B0 routing script's splice (`make
 b0-hold-cases`: it must stop on a routed net that has vias but no wires). It passed in about 20 minutes
-at commit 6f60ea3 (clean clone, empty HOME, three threads, beside a route trial); later commits
-change only this README.
+at commit 6f60ea3 (clean clone, empty HOME, three threads, beside a route trial). Later commits
+change the route and ECO stages, the sign-off targets of the Makefile, the records and the
+documents, none of which CI runs.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
