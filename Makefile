@@ -30,7 +30,7 @@ INPUTS_place := flow/place.tcl flow/fanout.tcl flow/spares.tcl flow/clock_gates.
 INPUTS_cts := flow/cts.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/scan_outputs.tcl flow/reports.tcl $(SETUP) $(SDC)
 INPUTS_grt := flow/grt.tcl flow/clock_rebalance.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/layer_adjustments.tcl flow/reports.tcl $(SETUP) $(SDC)
 INPUTS_route := flow/route.tcl $(SETUP) $(SDC)
-INPUTS_final := flow/finish.tcl $(SETUP) $(SDC)
+INPUTS_final := flow/finish.tcl flow/export.tcl $(SETUP) $(SDC)
 INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/reports.tcl $(SETUP) $(SDC)
 
 $(BUILD)/%.hash: FORCE
@@ -41,7 +41,7 @@ $(BUILD)/%.hash: FORCE
 FORCE:
 
 .PHONY: release b0-sources b0 handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
-        scan-check scan-check-cases base-layer-check base-layer-cases b0-hold-cases synth scan floorplan pdn global place cts grt route \
+        scan-check scan-check-cases base-layer-check base-layer-cases b0-hold-cases abstract-cases synth scan floorplan pdn global place cts grt route \
         final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
 
@@ -175,6 +175,7 @@ define handoff_views
 	    FECRX_DB=$(1) FECRX_VIEWS=$(3) FECRX_MODE=$$mode $(OPENROAD) -log $(3)/sdc_$$mode.log flow/mode_sdc.tcl || exit 1; \
 	done
 	FECRX_DB=$(1) FECRX_VIEWS=$(3) $(OPENROAD) -log $(3)/handoff.log flow/handoff.tcl
+	python3 scripts/check_abstract.py $(3)/fecrx.lef $(3)/keepout.txt
 	cp $(2) $(3)/fecrx.gds
 endef
 
@@ -299,6 +300,14 @@ base-layer-cases:
 	done < tests/cases/base_layers/expected.txt; \
 	exit $$failed
 
+# The abstract's check fails on an obstruction and on a pin inside the keep-out.
+abstract-cases:
+	python3 scripts/check_abstract.py tests/cases/abstract/good.lef tests/cases/abstract/keepout.txt
+	@for case in tests/cases/abstract/bad_*.lef; do \
+	    if python3 scripts/check_abstract.py $$case tests/cases/abstract/keepout.txt; then \
+	        echo "FAIL: $$case passed"; exit 1; fi; done
+	@echo "PASS: every bad abstract failed"
+
 # The B0 routing script's splice stops on a routed net that has vias but no wires.
 b0-hold-cases:
 	@mkdir -p build/b0_hold
@@ -320,6 +329,7 @@ ci:
 	$(MAKE) scan-check-cases scan-check
 	$(MAKE) base-layer-cases
 	$(MAKE) b0-hold-cases
+	$(MAKE) abstract-cases
 
 # The whole sign-off from a clean build, then the project's own checks: floorplan and spare grid,
 # four-state simulation, scan shift through every chain, and the clock report of the final tree;

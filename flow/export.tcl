@@ -46,3 +46,57 @@ proc write_gds {folder} {
         -rd tech_file=$folder/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$folder/final.gds \
         -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 }
+
+# Abstract with the keep-out open
+# write_abstract_lef -bloat_occupied_layers obstructs the whole outline on every layer it uses, the
+# process monitor's corner included. Each of those obstructions is cut to the outline less the
+# keep-out, which leaves the corner to the chip below met5 and between the met5 supply straps, which
+# stay in the abstract as pins.
+proc write_abstract {file} {
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($microns)}]
+    set height [expr {[$die yMax] / double($microns)}]
+    lassign [[odb::dbStringProperty_find $block fecrx_keepout] getValue] keep_x1 keep_y1 keep_x2 keep_y2
+    if {$keep_x2 != $width || $keep_y2 != $height} {
+        error "abstract: the keep-out ($keep_x1 $keep_y1 $keep_x2 $keep_y2) is not at the outline's north-east corner"
+    }
+
+    write_abstract_lef -bloat_occupied_layers $file.full
+    set handle [open $file.full]
+    set lines [split [read $handle] \n]
+    close $handle
+    file delete $file.full
+
+    set outline [format "RECT 0 0 %g %g ;" $width $height]
+    set south [format "RECT 0 0 %g %.3f ;" $width $keep_y1]
+    set west [format "RECT 0 %.3f %.3f %g ;" $keep_y1 $keep_x1 $height]
+    set text {}
+    set in_obstructions 0
+    set cut 0
+    foreach line $lines {
+        set words [string trim [regsub -all {\s+} $line " "]]
+        if {$words eq "OBS"} {
+            set in_obstructions 1
+        } elseif {$in_obstructions && $words eq "END"} {
+            set in_obstructions 0
+        } elseif {$in_obstructions && [string match RECT* $words]} {
+            if {$words ne $outline} {
+                error "abstract: obstruction '$words' is not the whole outline"
+            }
+            set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+            lappend text "$indent$south" "$indent$west"
+            incr cut
+            continue
+        }
+        lappend text $line
+    }
+    if {!$cut} {
+        error "abstract: no obstruction found in $file.full"
+    }
+    set handle [open $file w]
+    puts -nonewline $handle [join $text \n]
+    close $handle
+    puts "abstract: $cut obstructions cut to the outline less the keep-out"
+}

@@ -39,7 +39,7 @@ write_netlist $views/fecrx.v
 write_sdc -no_timestamp $views/fecrx.sdc
 
 # Abstract
-write_abstract_lef -bloat_occupied_layers $views/fecrx.lef
+write_abstract $views/fecrx.lef
 
 # GDS
 write_gds $build

@@ -7,4 +7,9 @@ read_timing
 read_db $::env(FECRX_DB)
 
 write_netlist $views/fecrx.v
-write_abstract_lef -bloat_occupied_layers $views/fecrx.lef
+write_abstract $views/fecrx.lef
+
+# Keep-out box for scripts/check_abstract.py
+set handle [open $views/keepout.txt w]
+puts $handle [[odb::dbStringProperty_find [ord::get_db_block] fecrx_keepout] getValue]
+close $handle
