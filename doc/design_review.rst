@@ -41,8 +41,10 @@ C2       moderate  A GFEC frame broken after its output started    client_valid 
                    cannot be withheld                              frame counts lost; interface updated
 C3       moderate  Port conflicts delay row 3's release past the   Stage-two update fed from the held roots, one     efec_lanes (words a, a+3, a+6 of row 3)
                    stage-two deadline                              a cycle, independent of the write-back
-C4       moderate  A reset of one domain alone changes crossing    Crossing flops reset synchronously; no event      resets
-                   signals between clock edges                     taken while the core is in reset
+C4       moderate  A reset of one domain alone changes crossing    Crossing flops reset on clock edges, from copies  resets (core resets of one and two cycles at
+                   signals between clock edges                     that also take a reset too short for any edge.    either axi_clk phase, AXI resets of under one
+                                                                   No event is taken until two cycles after a        and two axi_clk cycles)
+                                                                   core reset ends
 C5       moderate  Paths from the mode bit are untimed when both   Mode left free in both functional modes           sign-off timing, both functional modes
                    functional modes hold it constant
 C6       moderate  Clearing stage two for a lost frame erases the  Clear only when the cut frame may have            broken_frames

@@ -272,8 +272,11 @@ are timed at speed in both functional modes (second review case 5).
 
 Flops whose outputs cross between the two domains take their reset synchronously in their own
 clock, so that a reset of one domain alone never changes a crossing signal between clock edges
-(second review case 4). Core events reach the AXI side as toggles beside stable snapshots, and
-the AXI side takes no event while the core is in reset.
+(second review case 4). The copy that clears CONTROL.MODE holds an AXI reset until an edge has
+seen it, so even a pulse between two edges clears the mode. Core events reach the AXI side as
+toggles beside stable snapshots. The AXI side takes no event while the core is in reset, nor in
+the two cycles after it, because the core's event counters clear a cycle late and the AXI side
+must first copy their cleared values at an axi_clk edge.
 
 Floorplan
 ---------

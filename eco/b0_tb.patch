@@ -1,5 +1,5 @@
 diff --git a/tb/fecrx_tb.sv b/tb/fecrx_tb.sv
-index 4d76ca8..2dc43c0 100644
+index bb5beb2..e91bf38 100644
 --- a/tb/fecrx_tb.sv
 +++ b/tb/fecrx_tb.sv
 @@ -395,7 +395,7 @@ module fecrx_tb;
@@ -11,7 +11,7 @@ index 4d76ca8..2dc43c0 100644
        fail($sformatf("irq %b while STATUS reads %h with IRQ_ENABLE %h", irq_seen, data, irq_mask));
    endtask
  
-@@ -416,7 +416,7 @@ module fecrx_tb;
+@@ -424,7 +424,7 @@ module fecrx_tb;
        OP_CLEAR_STATUS: begin
          checked_read(REG_STATUS, 0, '0, '0, data);
          axi_edge();
@@ -35,10 +35,10 @@ index 21075d5..abb148b 100644
    // Class methods are not inlined at every call, which keeps the build small. Function
    // results are taken into a local before they are XORed into an accumulator, because
 diff --git a/tb/fecrx_tb_schedule.sv b/tb/fecrx_tb_schedule.sv
-index a2bd528..4353482 100644
+index 2993778..7bd8e47 100644
 --- a/tb/fecrx_tb_schedule.sv
 +++ b/tb/fecrx_tb_schedule.sv
-@@ -128,7 +128,7 @@ package fecrx_tb_schedule;
+@@ -131,7 +131,7 @@ package fecrx_tb_schedule;
      // register state as the AXI driver has made it (updated at run time)
      static logic [31:0] control_model;
      static logic [31:0] irq_enable_model;
@@ -47,7 +47,7 @@ index a2bd528..4353482 100644
      static int axi_assert_cycle;
      static int axi_release_cycle;
      static int event_offset;
-@@ -164,7 +164,7 @@ package fecrx_tb_schedule;
+@@ -167,7 +167,7 @@ package fecrx_tb_schedule;
        end_cycle = 0;
        control_model = '0;
        irq_enable_model = '0;
@@ -56,7 +56,7 @@ index a2bd528..4353482 100644
          status_clear[b] = -1000;
        axi_assert_cycle = -1000;
        axi_release_cycle = -1000;
-@@ -241,6 +241,12 @@ package fecrx_tb_schedule;
+@@ -244,6 +244,12 @@ package fecrx_tb_schedule;
        end
      endfunction
  
@@ -69,7 +69,7 @@ index a2bd528..4353482 100644
      // every byte of words first..first+count-1 of a row wrong
      static function void rs_burst(input int row, input int first, input int count);
        int value;
-@@ -919,7 +925,7 @@ package fecrx_tb_schedule;
+@@ -943,7 +949,7 @@ package fecrx_tb_schedule;
          end
          REG_STATUS: begin
            mask = 32'h1F;
@@ -78,7 +78,7 @@ index a2bd528..4353482 100644
              low = status_clear[b] > axi_release_cycle ? status_clear[b] : axi_release_cycle;
              set = 0;
              bit_unsure = 0;
-@@ -932,6 +938,8 @@ package fecrx_tb_schedule;
+@@ -956,6 +962,8 @@ package fecrx_tb_schedule;
                  continue;
                if (b == 3 && ev_kind[e] != EV_DROPPED)
                  continue;
@@ -87,7 +87,7 @@ index a2bd528..4353482 100644
                if (ev_last[e] < low - 2 || ev_first[e] > t + 1)
                  continue;
                if (ev_first[e] > low + 2 && ev_last[e] < t - 1)
-@@ -957,7 +965,7 @@ package fecrx_tb_schedule;
+@@ -981,7 +989,7 @@ package fecrx_tb_schedule;
        if (addr == REG_IRQ_ENABLE && strb[0])
          irq_enable_model[7:0] = data[7:0];
        if (addr == REG_STATUS && strb[0])
@@ -96,7 +96,7 @@ index a2bd528..4353482 100644
            if (data[b])
              status_clear[b] = t;
      endfunction
-@@ -1578,6 +1586,143 @@ package fecrx_tb_schedule;
+@@ -1664,6 +1672,143 @@ package fecrx_tb_schedule;
        read_expect(t + 6, REG_FRAMES_DELIVERED, 32'h3, 32'hFFFF);
      endfunction
  
@@ -240,7 +240,7 @@ index a2bd528..4353482 100644
      // Whole frames around frames cut early. A cut frame takes a tag and, once its first row is
      // complete, a GFEC list bank, but never reaches readout.
      static function void build_cut_frames();
-@@ -1711,6 +1856,8 @@ package fecrx_tb_schedule;
+@@ -1797,6 +1942,8 @@ package fecrx_tb_schedule;
          "resets": build_resets();
          "axi": build_axi();
          "cut_frames": build_cut_frames();

@@ -78,7 +78,8 @@ module fecrx #(
     .synced_reset_n (axi_reset_n)
   );
 
-  fecrx_reset_sync #(.SYNCHRONOUS_ASSERT(1'b1)) u_axi_sync_reset (
+  // CONTROL.MODE clears from this copy, so it must take an AXI reset too short for any edge
+  fecrx_reset_sync #(.SYNCHRONOUS_ASSERT(1'b1), .HOLD_PULSES(1'b1)) u_axi_sync_reset (
     .clock          (axi_clk),
     .reset_n        (axi_rst_n),
     .scan_mode      (scan_mode),
@@ -244,6 +245,7 @@ module fecrx #(
   logic [15:0] done_uncorrectable;
   logic        done_uncorrectable_flag;
   logic [1:0]  s2_events;
+  logic        events_active;
   logic        unused_readout;
 
   // The correctors work from the request view and the egress keeps the data view
@@ -303,7 +305,8 @@ module fecrx #(
     .done_zeros              (done_zeros),
     .done_uncorrectable      (done_uncorrectable),
     .done_uncorrectable_flag (done_uncorrectable_flag),
-    .s2_events               (s2_events)
+    .s2_events               (s2_events),
+    .events_active           (events_active)
   );
 
   // Registers
@@ -330,7 +333,7 @@ module fecrx #(
     .s_axi_rready            (s_axi_rready),
     .irq                     (irq),
     .mode                    (mode),
-    .core_active             (core_sync_reset_n),
+    .core_active             (events_active),
     .frame_done_events       (frame_done_events),
     .done_ones               (done_ones),
     .done_zeros              (done_zeros),

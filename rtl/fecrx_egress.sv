@@ -72,7 +72,8 @@ module fecrx_egress
   output logic [15:0] done_zeros,
   output logic [15:0] done_uncorrectable,
   output logic        done_uncorrectable_flag,
-  output logic [1:0]  s2_events
+  output logic [1:0]  s2_events,
+  output logic        events_active
 );
 
   // Pipeline offsets: pins to frame bus 2, then read request to client register
@@ -666,6 +667,18 @@ module fecrx_egress
       s2_events <= s2_events + {1'b0, s2_uncorrectable_event};
     end
   end
+
+  // The register block takes events while events_active is high. The counters here and in the
+  // ingress clear a cycle after it falls, so it rises two cycles after sync_reset_n. By then the
+  // register block has copied the cleared counters at an axi_clk edge of either phase, and a short
+  // reset gives no false events.
+  logic [1:0] release_delay;
+
+  always_ff @(posedge clock) begin
+    release_delay <= {release_delay[0], sync_reset_n};
+  end
+
+  assign events_active = sync_reset_n && (release_delay == 2'b11);
 
   // Assertions start one cycle after reset
   logic checking;

@@ -399,6 +399,14 @@ module fecrx_tb;
       fail($sformatf("irq %b while STATUS reads %h with IRQ_ENABLE %h", irq_seen, data, irq_mask));
   endtask
 
+  function automatic void check_axi_reset_outputs();
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+        s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+      fail("AXI ready or valid high in the AXI reset");
+    if (irq !== 1'b0)
+      fail("irq high in the AXI reset");
+  endfunction
+
   task automatic run_op(input int i);
     int taken;
     int target;
@@ -449,18 +457,25 @@ module fecrx_tb;
         end
         axi_rst_n = 0;
         assert_cycle = cycle;
-        for (int k = 0; k < schedule::op_data[i]; k++) begin
-          axi_sample();
-          if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
-              s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-            fail("AXI ready or valid high in the AXI reset");
-          if (irq !== 1'b0)
-            fail("irq high in the AXI reset");
+        if ((schedule::op_flags[i] & F_SHORT) != 0) begin
+          // low for most of a core_clk cycle, between two axi_clk edges
+          #(0.8 * period_ns);
+          axi_rst_n = 1;
+          axi_release_cycle = axi_cycle;
+          schedule::apply_axi_reset(assert_cycle, cycle);
+          #(sample_ns - 0.8 * period_ns);
+          check_axi_reset_outputs();
           axi_edge();
+        end else begin
+          for (int k = 0; k < schedule::op_data[i]; k++) begin
+            axi_sample();
+            check_axi_reset_outputs();
+            axi_edge();
+          end
+          axi_rst_n = 1;
+          axi_release_cycle = axi_cycle;
+          schedule::apply_axi_reset(assert_cycle, cycle);
         end
-        axi_rst_n = 1;
-        axi_release_cycle = axi_cycle;
-        schedule::apply_axi_reset(assert_cycle, cycle);
         s_axi_bready = 1;
         s_axi_rready = 1;
       end

@@ -13,6 +13,8 @@ package fecrx_tb_schedule;
   // a frame that starts this few cycles after a core reset release is ignored
   localparam int CORE_RELEASE_CYCLES = 2;
   localparam int MODE_MARGIN  = 16;
+  // frames this many cycles after axi_rst_n falls, and not before its release, take GFEC
+  localparam int AXI_MODE_CYCLES = 4;
   localparam int CHECK_FROM   = 12;
 
   // register offsets
@@ -66,6 +68,7 @@ package fecrx_tb_schedule;
   localparam int F_READ     = 16;
   localparam int F_REVERSED = 32;
   localparam int F_WRITE_NEXT = 64;
+  localparam int F_SHORT    = 128;
 
   class schedule;
 
@@ -101,8 +104,8 @@ package fecrx_tb_schedule;
 
     // core resets: first cycle low, first cycle high again
     static int reset_count;
-    static int reset_assert[4];
-    static int reset_release[4];
+    static int reset_assert[8];
+    static int reset_release[8];
 
     // register events
     static int event_count;
@@ -595,6 +598,14 @@ package fecrx_tb_schedule;
         core_reset[n] = 1;
     endfunction
 
+    // a core reset of a few cycles with the line idle, then irq and every register
+    static function void short_core_reset(input int first_low, input int cycles);
+      int i;
+      core_reset_window(first_low, first_low + cycles);
+      i = add_op(OP_IRQ_LEVEL, first_low + 10, 0, 32'h0, 0);
+      all_register_checks(first_low + 20);
+    endfunction
+
     // AXI operation list, in time order
 
     static function int add_op(input int kind, input int at, input int addr, input logic [31:0] data, input int flags);
@@ -666,16 +677,25 @@ package fecrx_tb_schedule;
       clear_status(at + 'h60);
     endfunction
 
-    // mode in force at a cycle from the CONTROL writes and AXI resets planned before it
-    static function int mode_at(input int at);
+    // first cycle of an AXI reset, after two cycles with transfers pending
+    static function int axi_reset_assert(input int i);
+      return op_at[i] + ((op_flags[i] & F_PENDING) != 0 ? 4 : 0);
+    endfunction
+
+    // release cycle of an AXI reset, which for a short one is its first cycle
+    static function int axi_reset_release(input int i);
+      return axi_reset_assert(i) + 2 * op_data[i];
+    endfunction
+
+    // mode of a frame that starts at a cycle, from the CONTROL writes MODE_MARGIN cycles
+    // before it and the AXI resets released by then
+    static function int mode_at(input int start);
       int mode;
       mode = 0;
       for (int i = 0; i < op_count; i++) begin
-        if (op_at[i] > at)
-          break;
-        if (op_kind[i] == OP_WRITE && op_addr[i] == REG_CONTROL && op_strb[i][0])
+        if (op_kind[i] == OP_WRITE && op_addr[i] == REG_CONTROL && op_strb[i][0] && op_at[i] <= start - MODE_MARGIN)
           mode = int'(op_data[i][0]);
-        if (op_kind[i] == OP_AXI_RESET)
+        if (op_kind[i] == OP_AXI_RESET && axi_reset_release(i) <= start)
           mode = 0;
       end
       return mode;
@@ -776,12 +796,16 @@ package fecrx_tb_schedule;
       latest = 0;
       sort_ops();
       for (int f = 0; f < frame_count; f++) begin
-        if (mode_at(f_start[f] - MODE_MARGIN) != f_mode[f])
+        if (mode_at(f_start[f]) != f_mode[f])
           note_error($sformatf("frame %0d mode differs from CONTROL", f));
-        for (int i = 0; i < op_count; i++)
+        for (int i = 0; i < op_count; i++) begin
           if (op_at[i] > f_start[f] - MODE_MARGIN && op_at[i] <= f_start[f] + 2 &&
-              ((op_kind[i] == OP_WRITE && op_addr[i] == REG_CONTROL) || op_kind[i] == OP_AXI_RESET))
+              op_kind[i] == OP_WRITE && op_addr[i] == REG_CONTROL)
             note_error($sformatf("mode change too close to the start of frame %0d", f));
+          if (op_kind[i] == OP_AXI_RESET && op_at[i] <= f_start[f] + 2 &&
+              (f_start[f] < axi_reset_release(i) || f_start[f] < axi_reset_assert(i) + AXI_MODE_CYCLES))
+            note_error($sformatf("AXI reset too close to the start of frame %0d", f));
+        end
 
         cut_at = -1;
         for (int r = 0; r < reset_count; r++) begin
@@ -1375,6 +1399,8 @@ package fecrx_tb_schedule;
       int f;
       int release_cycle;
       int i;
+      int t;
+      int pulse;
       set_mode(20, EFEC);
       write(24, REG_IRQ_ENABLE, 32'hF);
       for (int k = 0; k < 3; k++) begin
@@ -1402,8 +1428,12 @@ package fecrx_tb_schedule;
       efec_random_errors(1);
       f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
       new_frame(EFEC);
+      if (!stage_two_failure(5, 0, 30))
+        note_error("no stage-two failure pattern found");
       efec_random_errors(0);
       f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
+      if (f_stage_two[f] == 0)
+        note_error("stage-two failure not uncorrectable in the reference");
       frame_checks(3);
       // AXI reset with a write and a read pending; it ends where frame 5 starts, and a read
       // comes in the first cycle after it. Two pending cycles and ten in reset make 24 core cycles.
@@ -1421,9 +1451,65 @@ package fecrx_tb_schedule;
       frame_checks(4);
       frame_checks(6);
 
-      // Scan capture mode once frame 6 has left. The core reset cuts frame 8 in its output,
-      // and frame 9 starts in the release cycle, which only the synchronizer bypass allows.
-      cursor += 2200;
+      // Core resets of one and two cycles, at either phase of axi_clk, each after a delivered
+      // frame (6, 8, 9 and 11) and the STATUS write of its checks. Every register must stay as it
+      // was while the reset clears event counters that are not at zero. Frame 4 leaves a
+      // stage-two codeword uncorrectable, frame 5 is dropped, and frames 7 and 10 are lost.
+      pulse = out_last(6) + 160;
+      pulse += pulse % 2;
+      short_core_reset(pulse, 1);
+
+      // CONTROL set to EFEC, then an AXI reset too short for any axi_clk edge to see it.
+      // CONTROL reads 0 afterwards, and frames 7 and 8 are GFEC.
+      t = pulse + 160;
+      set_mode(t, EFEC);
+      i = add_op(OP_AXI_RESET, t + 20, 0, 32'd0, F_SHORT);
+      i = add_op(OP_READ, t + 20, REG_CONTROL, '0, F_FIRST);
+      all_register_checks(t + 40);
+      write(t + 160, REG_IRQ_ENABLE, 32'hF);
+      cursor = t + 200;
+      new_frame(GFEC);
+      f = add_frame(GFEC, BREAK_DROP, 20, 20, 0);
+      new_frame(GFEC);
+      gfec_random_errors(3, 0);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      frame_checks(f);
+      pulse = out_last(f) + 160;
+      pulse += 1 - pulse % 2;
+      short_core_reset(pulse, 1);
+
+      // CONTROL set to EFEC, then an AXI reset of two axi_clk cycles. MODE clears with the other
+      // registers, so frame 9, which starts in the release cycle, is GFEC.
+      t = pulse + 160;
+      t += t % 2;
+      set_mode(t, EFEC);
+      i = add_op(OP_AXI_RESET, t + 40, 0, 32'd2, F_FIRST);
+      i = add_op(OP_READ, t + 40, REG_CONTROL, '0, F_FIRST);
+      all_register_checks(t + 60);
+      write(t + 180, REG_IRQ_ENABLE, 32'hF);
+      cursor = t + 44;
+      new_frame(GFEC);
+      gfec_random_errors(3, 0);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      frame_checks(f);
+      pulse = out_last(f) + 160;
+      pulse += pulse % 2;
+      short_core_reset(pulse, 2);
+
+      cursor = pulse + 200;
+      new_frame(GFEC);
+      f = add_frame(GFEC, BREAK_DROP, 20, 20, 0);
+      new_frame(GFEC);
+      gfec_random_errors(3, 0);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      frame_checks(f);
+      pulse = out_last(f) + 160;
+      pulse += 1 - pulse % 2;
+      short_core_reset(pulse, 2);
+
+      // Scan capture mode once frame 11 has left. The core reset cuts frame 13 in its output,
+      // and frame 14 starts in the release cycle, which only the synchronizer bypass allows.
+      cursor = pulse + 200;
       scan_capture(cursor - 20, MAX_CYCLES - 1);
       new_frame(GFEC);
       gfec_random_errors(4, 1);

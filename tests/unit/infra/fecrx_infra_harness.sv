@@ -114,7 +114,7 @@ module fecrx_infra_harness (
     .synced_reset_n (axi_reset_n)
   );
 
-  fecrx_reset_sync #(.SYNCHRONOUS_ASSERT(1'b1)) u_axi_sync_reset (
+  fecrx_reset_sync #(.SYNCHRONOUS_ASSERT(1'b1), .HOLD_PULSES(1'b1)) u_axi_sync_reset (
     .clock          (axi_clk),
     .reset_n        (axi_rst_n),
     .scan_mode      (1'b0),
@@ -199,6 +199,7 @@ module fecrx_infra_harness (
   logic [15:0] done_uncorrectable;
   logic        done_uncorrectable_flag;
   logic [1:0]  s2_events;
+  logic        events_active;
 
   fecrx_egress u_egress (
     .clock                   (core_clk),
@@ -254,7 +255,8 @@ module fecrx_infra_harness (
     .done_zeros              (done_zeros),
     .done_uncorrectable      (done_uncorrectable),
     .done_uncorrectable_flag (done_uncorrectable_flag),
-    .s2_events               (s2_events)
+    .s2_events               (s2_events),
+    .events_active           (events_active)
   );
 
   fecrx_regs u_regs (
@@ -280,7 +282,7 @@ module fecrx_infra_harness (
     .s_axi_rready            (s_axi_rready),
     .irq                     (irq),
     .mode                    (mode),
-    .core_active             (core_sync_reset_n),
+    .core_active             (events_active),
     .frame_done_events       (frame_done_events),
     .done_ones               (done_ones),
     .done_zeros              (done_zeros),
