@@ -198,6 +198,11 @@ alone. Two frames of one word bring back the tag of the frame before them while 
 still in stage one, which lasts up to about 700 cycles after T0 (692 in the heaviest bench case),
 and a cut of the second would drop that row's corrections and counts.
 
+In the corrector, the codewords of a group take a row over at its first visit (words 0 to 3 of the
+row's readout), and the row becomes the row in readout with word 3. A cut in between drops the
+row from the codewords that have taken it over, as a cut of the row in readout drops it from all
+of them, so nothing of a cut row is left at the next row's first visit.
+
 With that rule one bit is enough. A cut that reaches the decoders comes at least 1,021 cycles
 after T0 of the last frame with the same tag. By then that frame's stage-one work has ended and
 its stage-two codewords are solved. An RS cut names only rows that the cut frame completed, so
@@ -213,7 +218,8 @@ Apart from cuts, frames with the same tag meet in three places.
   begun. A frame leaves that pair when its counts are latched, 11 cycles after its last read
   request. The next frame with its tag starts reading two cycles after that request at the
   earliest (after a one-word frame), and its first RS pulse comes with its word 16, which reaches
-  the egress 24 cycles after the last request. Stage-two pulses come only in row 3.
+  the egress 24 cycles after the last request. Stage-two pulses come only in row 3. A record cut
+  in the cycle of a pulse takes no pulse, because an early start gives it to the new frame at once.
 - Stage one reports a frame's counts and uncorrectable lanes once, when row 3 has been released
   and written back, between about T0 + 330 (little work in row 3) and T0 + 700. The egress gives
   the report to the whole EFEC frame with that tag that has not yet had one. The earlier frame

@@ -507,6 +507,12 @@ module fecrx_egress
   logic [1:0] current_record;
   logic       previous_valid;
   logic [1:0] previous_record;
+  logic       current_live;
+  logic       previous_live;
+
+  // An early start hands a killed record to the new frame in the same cycle, so it takes no pulse
+  assign current_live = current_valid && !killed(current_record);
+  assign previous_live = previous_valid && !killed(previous_record);
 
   // A pulse belongs to the older of the two records whose read requests have begun
   function automatic logic [RECORDS-1:0] pulse_target(input logic pulse, input logic tag,
@@ -550,10 +556,10 @@ module fecrx_egress
       stage_one_zeros <= '0;
       stage_one_uncorrectable <= '0;
     end else begin
-      rs_target <= pulse_target(rs_uncorrectable_pulse, rs_uncorrectable_tag, previous_valid, previous_record,
-                                current_valid, current_record, record_tag);
-      s2_target <= pulse_target(s2_uncorrectable_pulse, s2_uncorrectable_tag, previous_valid, previous_record,
-                                current_valid, current_record, record_tag);
+      rs_target <= pulse_target(rs_uncorrectable_pulse, rs_uncorrectable_tag, previous_live, previous_record,
+                                current_live, current_record, record_tag);
+      s2_target <= pulse_target(s2_uncorrectable_pulse, s2_uncorrectable_tag, previous_live, previous_record,
+                                current_live, current_record, record_tag);
       stage_one_target <= stage_one_match;
       stage_one_ones <= s1_ones;
       stage_one_zeros <= s1_zeros;

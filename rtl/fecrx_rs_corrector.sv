@@ -602,6 +602,19 @@ module fecrx_rs_corrector #(
         queue_count_d[q] = 3'(read_left_d[q]);
       end
 
+      // A codeword that took over the cut row drops it, as for a cut row in readout. Leftovers
+      // would make the next row's first visit fetch again too late for its first degrees.
+      if (target_abort && (next_state[q] == NEXT_USED || (group_takeover && next_state[q] == NEXT_LOADED))) begin
+        read_active_d[q] = 1'b0;
+        read_correctable_d[q] = 1'b0;
+        read_count_d[q] = 4'd0;
+        read_left_d[q] = 4'd0;
+        queue_count_d[q] = 3'd0;
+        epoch_d[q] = !epoch[q];
+        fetch_next_d[q] = 1'b0;
+        fetch_left_d[q] = 3'd0;
+      end
+
       if (target_select) begin
         next_state_d[q] = NEXT_EMPTY;
       end
@@ -713,9 +726,9 @@ module fecrx_rs_corrector #(
         reading_valid <= 1'b0;
       end
 
-      // a row change takes the prefetched row into readout
+      // a row change takes the prefetched row into readout, unless it is cut in that cycle
       if (visit_valid && visit_col == 10'd3) begin
-        reading_valid <= visit_matches_target;
+        reading_valid <= visit_matches_target && !target_abort;
         if (visit_matches_target) begin
           reading_bank <= target_bank;
         end

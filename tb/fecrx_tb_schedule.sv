@@ -993,6 +993,43 @@ package fecrx_tb_schedule;
         rs_errors(codec::random_below(4), codec::random_below(16), 9 + codec::random_below(6));
     endfunction
 
+    // count errors, two of them at degrees 254 and 253, which the row's first visits read
+    static function void rs_top_errors(input int row, input int codeword, input int count);
+      bit taken[255];
+      int degree;
+      for (int d = 0; d < 255; d++)
+        taken[d] = d >= 253;
+      codec::rs_xor(row, codeword, 254, 1 + codec::random_below(255));
+      codec::rs_xor(row, codeword, 253, 1 + codec::random_below(255));
+      for (int k = 2; k < count; k++) begin
+        do
+          degree = codec::random_below(255);
+        while (taken[degree]);
+        taken[degree] = 1;
+        codec::rs_xor(row, codeword, degree, 1 + codec::random_below(255));
+      end
+    endfunction
+
+    // GFEC frame A broken at word k, then a whole frame B: by the start of B when gap is 0, else
+    // by a line_valid drop gap cycles ahead of it. Heavy frames have seven errors in every
+    // codeword. Otherwise every codeword of A is uncorrectable and B has no error.
+    static function void cut_then_whole(input int k, input int gap, input bit heavy);
+      int f;
+      new_frame(GFEC);
+      for (int row = 0; row < 4; row++)
+        for (int codeword = 0; codeword < 16; codeword++)
+          rs_errors(row, codeword, heavy ? 7 : 9 + codec::random_below(8));
+      f = add_frame(GFEC, gap == 0 ? BREAK_EARLY : BREAK_DROP, k, gap, 0);
+      new_frame(GFEC);
+      if (heavy)
+        for (int row = 0; row < 4; row++)
+          for (int codeword = 0; codeword < 16; codeword++)
+            rs_top_errors(row, codeword, 7);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      if (f_unc[f] != 0 || (heavy && f_ones[f] + f_zeros[f] == 0) || (!heavy && f_unc[f - 1] != 64))
+        note_error("cut and whole frames not decoded as planned in the reference");
+    endfunction
+
     static function void build_gfec_random();
       int f;
       write(20, REG_IRQ_ENABLE, 32'h2);
@@ -1022,6 +1059,13 @@ package fecrx_tb_schedule;
       new_frame(GFEC);
       gfec_random_errors(4, 1);
       f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+
+      // early starts while row 0 or 1 of a frame with every codeword uncorrectable is reported
+      // (codeword q with word 16 + q of the row)
+      cut_then_whole(2060, 0, 0);
+      cut_then_whole(2075, 0, 0);
+      cut_then_whole(3080, 0, 0);
+      cut_then_whole(3095, 0, 0);
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
     endfunction
@@ -1058,6 +1102,14 @@ package fecrx_tb_schedule;
       new_frame(GFEC);
       gfec_random_errors(8, 1);
       f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+
+      // dense lists cut during the first four words of the readout of row 0 or 1
+      cut_then_whole(2044, 0, 1);
+      cut_then_whole(2047, 0, 1);
+      cut_then_whole(3064, 0, 1);
+      cut_then_whole(3067, 0, 1);
+      cut_then_whole(2044, 30, 1);
+      cut_then_whole(3067, 5, 1);
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
     endfunction
