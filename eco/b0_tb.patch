@@ -35,7 +35,7 @@ index 21075d5..abb148b 100644
    // Class methods are not inlined at every call, which keeps the build small. Function
    // results are taken into a local before they are XORed into an accumulator, because
 diff --git a/tb/fecrx_tb_schedule.sv b/tb/fecrx_tb_schedule.sv
-index a2bd528..4353482 100644
+index a691781..301e899 100644
 --- a/tb/fecrx_tb_schedule.sv
 +++ b/tb/fecrx_tb_schedule.sv
 @@ -128,7 +128,7 @@ package fecrx_tb_schedule;
@@ -69,7 +69,7 @@ index a2bd528..4353482 100644
      // every byte of words first..first+count-1 of a row wrong
      static function void rs_burst(input int row, input int first, input int count);
        int value;
-@@ -919,7 +925,7 @@ package fecrx_tb_schedule;
+@@ -929,7 +935,7 @@ package fecrx_tb_schedule;
          end
          REG_STATUS: begin
            mask = 32'h1F;
@@ -78,7 +78,7 @@ index a2bd528..4353482 100644
              low = status_clear[b] > axi_release_cycle ? status_clear[b] : axi_release_cycle;
              set = 0;
              bit_unsure = 0;
-@@ -932,6 +938,8 @@ package fecrx_tb_schedule;
+@@ -942,6 +948,8 @@ package fecrx_tb_schedule;
                  continue;
                if (b == 3 && ev_kind[e] != EV_DROPPED)
                  continue;
@@ -87,7 +87,7 @@ index a2bd528..4353482 100644
                if (ev_last[e] < low - 2 || ev_first[e] > t + 1)
                  continue;
                if (ev_first[e] > low + 2 && ev_last[e] < t - 1)
-@@ -957,7 +965,7 @@ package fecrx_tb_schedule;
+@@ -967,7 +975,7 @@ package fecrx_tb_schedule;
        if (addr == REG_IRQ_ENABLE && strb[0])
          irq_enable_model[7:0] = data[7:0];
        if (addr == REG_STATUS && strb[0])
@@ -96,7 +96,7 @@ index a2bd528..4353482 100644
            if (data[b])
              status_clear[b] = t;
      endfunction
-@@ -1578,6 +1586,143 @@ package fecrx_tb_schedule;
+@@ -1601,6 +1609,143 @@ package fecrx_tb_schedule;
        read_expect(t + 6, REG_FRAMES_DELIVERED, 32'h3, 32'hFFFF);
      endfunction
  
@@ -240,7 +240,7 @@ index a2bd528..4353482 100644
      // Whole frames around frames cut early. A cut frame takes a tag and, once its first row is
      // complete, a GFEC list bank, but never reaches readout.
      static function void build_cut_frames();
-@@ -1711,6 +1856,8 @@ package fecrx_tb_schedule;
+@@ -1734,6 +1879,8 @@ package fecrx_tb_schedule;
          "resets": build_resets();
          "axi": build_axi();
          "cut_frames": build_cut_frames();

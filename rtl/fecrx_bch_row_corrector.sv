@@ -473,14 +473,15 @@ module fecrx_bch_row_corrector
   logic idle;
   logic report;
 
-  assign idle = (fix_pending == '0) && !fix_index_valid && !fix_fetch_valid && (write_pending == '0) && !pick_valid
-                && !fetch_valid && !column_valid
+  assign idle = (fix_pending == '0) && (fix_slot_valid == 4'd0) && !fix_index_valid && !fix_fetch_valid
+                && (write_pending == '0) && (write_slot_valid == 3'd0) && !pick_valid && !fetch_valid && !column_valid
                 && !merge_valid && !wb_valid && (outstanding == 3'd0) && !masks_valid && !sums_valid;
   assign report = search_live && (search_row == 2'd3) && !reported && ((row_searched && idle) || flush);
 
   always_ff @(posedge clock) begin
     if (flush) begin
-      assert ((write_pending == '0) && !pick_valid && !fetch_valid && !column_valid && !merge_valid && !wb_valid)
+      assert ((write_pending == '0) && (write_slot_valid == 3'd0) && !pick_valid && !fetch_valid && !column_valid
+              && !merge_valid && !wb_valid)
         else $error("bch_row_corrector: write-back of a row still busy when the next row arrives");
     end
   end

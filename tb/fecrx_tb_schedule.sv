@@ -280,6 +280,16 @@ package fecrx_tb_schedule;
       end
     endfunction
 
+    // one error in a payload word of a lane, on a bit received as the given value
+    static function void lone_error(input int row, input int lane, input bit received);
+      int c;
+      do
+        c = codec::random_below(PAYLOAD_WORDS);
+      while (codec::frame_words[ROW_WORDS * row + c][lane] == received);
+      flip(ROW_WORDS * row + c, lane);
+      lane_used[row][lane] = 1;
+    endfunction
+
     // four errors in one lane that stage one finds some roots for but cannot correct
     static function bit lane_four_errors(input int row, input int lane, input int first, input int last);
       int words[4];
@@ -1161,6 +1171,19 @@ package fecrx_tb_schedule;
       f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
       if (f_stage_two[f - 1] != 0 || f_stage_two[f] != 0)
         note_error("stage-two row pattern left a codeword uncorrectable in the reference");
+
+      // a lone stage-one error in lane 30 or 31 of row 3, then a clean frame
+      for (int k = 0; k < 4; k++) begin
+        new_frame(EFEC);
+        lone_error(3, 30 + k % 2, k / 2);
+        f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
+        if (f_ones[f] != k / 2 || f_zeros[f] != 1 - k / 2 || f_unc[f] != 0)
+          note_error("lone stage-one error not counted once in the reference");
+        new_frame(EFEC);
+        f = add_frame(EFEC, BREAK_NONE, 0, 0, 0);
+        if (f_ones[f] != 0 || f_zeros[f] != 0 || f_unc[f] != 0)
+          note_error("clean frame with corrections in the reference");
+      end
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
     endfunction
