@@ -31,10 +31,15 @@ power).
 Clocks
 ------
 
-core_clk runs at 83.31 MHz, the line clock divided by 32. axi_clk must be core_clk divided by
-two, with rising edges aligned, and the chip's clock tree must keep the two balanced, because the
-block times every path between them as synchronous and has no synchronizer between them. Both
-clocks are buffered inside the block from their ports.
+core_clk runs at 83.31 MHz, the line clock divided by 32. axi_clk must be core_clk divided by two,
+with rising edges aligned, and the chip's clock tree must bring the two ports' rising edges within
+0.05 ns of each other, in either direction. Paths run directly between the two clocks both ways
+(CONTROL.MODE into the core, the core's event counters into the register block), with no
+synchronizer, and the constraints take the edges at the two ports as coincident. A skew either way
+comes off the hold margin of the paths that run one way, and only the 0.05 ns hold uncertainty
+covers it. The hand-off Liberty models carry no path between the two clocks, so the chip checks the
+skew in its flat timing with the block's netlist and parasitics. Both clocks are buffered inside
+the block from their ports.
 
 Resets
 ------

@@ -51,9 +51,9 @@ A frame is accepted when line_frame_start is high with line_valid on its word 0,
 further line_frame_start. line_frame_start is ignored while line_valid is low. The block never
 stalls the line.
 
-The block takes the mode at the start of each frame from CONTROL.MODE, and the frame keeps that
-mode through decoding and delivery. A change of CONTROL.MODE therefore applies to frames that start
-after it.
+Each frame takes its mode from CONTROL.MODE as it stands after the rising edge that samples the
+frame's word 0, and keeps that mode through decoding and delivery. A CONTROL write that takes
+effect at that edge therefore applies to the frame.
 
 Broken frames are handled as follows.
 
@@ -74,35 +74,37 @@ A lost frame is never delivered and is counted in FRAMES_LOST. Its errors and co
 reach the counts, and its stage-two state is discarded, so frames before and after it are decoded
 as if it had not been there. This holds for any sequence of lost frames, down to frames of a
 single word, and wherever the break falls, including the words around the end of row 0. A frame
-is broken at word k when word k is the first that is missing or carries a new start.
+is broken at word k when word k is the first that is missing or carries a new start. FRAME_LOST
+and FRAMES_LOST change within 10 core_clk cycles after the cycle of word k, or of the late word.
 
 The client stream
 -----------------
 
 Word w of an accepted frame that is presented on the line in cycle n appears on the client
 outputs in cycle n + L. L is 2,048 cycles for a GFEC frame and 4,544 cycles for an EFEC frame.
-client_valid is high over the 4,080 words of each delivered frame and low everywhere else, and
-client_frame_start is high with word 0. The client stream carries whole frames only, with one
-exception given below. client_data is undefined while client_valid is low.
+client_valid is high over the 4,080 words of each delivered frame and low everywhere else.
+client_frame_start is high with word 0 and low everywhere else. The client stream carries whole
+frames only, with one exception given below. client_data is undefined while client_valid is low.
 
-EFEC frames take longer than GFEC frames, so a GFEC frame that follows an EFEC frame closely
-would overlap it at the client, and its correction lists would be written into the list RAM while
-the EFEC frame's stage-two locators are still read there. A GFEC frame that starts 3,524 cycles
-or less after the last word of a whole EFEC frame (L_E less one row) is therefore dropped. It is
-counted in FRAMES_DROPPED, client_valid stays low over it, and it has no effect on any other
-frame. The decision is taken at the frame's start, so a dropped frame that is broken later is
-still counted only in FRAMES_DROPPED. With back-to-back frames this drops exactly the first GFEC
-frame after an EFEC frame. A lost EFEC frame never reaches the client and does not start the
-3,524 cycles. For example, when an EFEC frame that follows a long idle is lost at its word 100,
-a GFEC frame that starts 3,000 cycles after it is delivered. A change from GFEC to EFEC never
-drops a frame, and client_valid is low for 2,496 cycles between the two.
+EFEC frames take longer than GFEC frames, so a GFEC frame that follows an EFEC frame closely would
+overlap it at the client, and its correction lists would be written into the list RAM while the EFEC
+frame's stage-two locators are still read there. A GFEC frame that starts 3,524 cycles or less after
+the last word of a whole EFEC frame (L_E less one row) is therefore dropped. It is counted in
+FRAMES_DROPPED and sets FRAME_DROPPED within 10 core_clk cycles after the cycle of its word 0.
+client_valid stays low over it, and it has no effect on any other frame. The decision is taken at
+the frame's start, so a dropped frame that is broken later is still counted only in FRAMES_DROPPED.
+With back-to-back frames this drops exactly the first GFEC frame after an EFEC frame. A lost EFEC
+frame never reaches the client and does not start the 3,524 cycles, and a core reset ends them. For
+example, when an EFEC frame that follows a long idle is lost at its word 100, a GFEC frame that
+starts 3,000 cycles after it is delivered. A change from GFEC to EFEC never drops a frame, and
+client_valid is low for 2,496 cycles between the two.
 
-A GFEC frame leaves the block before it has fully arrived. A GFEC frame broken at word k, where
-k is 2,045 or more, shows words 0 to k - 2,045 on the client stream, after which client_valid
-stays low until the next delivered frame. client_valid thus falls 4 cycles after the cycle in which the
-breaking word was on the line. The frame counts as lost, and the demapper sees a frame that ends
-early without its last word and must discard it. A GFEC frame broken at word 2,044 or earlier,
-and an EFEC frame broken anywhere, shows nothing.
+A GFEC frame leaves the block before it has fully arrived. A GFEC frame broken at word k, where k is
+2,045 or more, shows words 0 to k - 2,045 on the client stream, corrected as in a whole frame, after
+which client_valid stays low until the next delivered frame. client_valid thus falls 4 cycles after
+the cycle of word k. The frame counts as lost, and the demapper sees a frame that ends early without
+its last word and must discard it. A GFEC frame broken at word 2,044 or earlier, and an EFEC frame
+broken anywhere, shows nothing.
 
 Corrections and counts
 ----------------------
@@ -112,8 +114,9 @@ codeword unchanged. In EFEC, stage two corrects as words leave, so a stage-two c
 proves uncorrectable at the end of the frame may already have had bits flipped. Those bits are
 counted as corrections, and the codeword is counted uncorrectable.
 
-Each delivered frame gives three counts, latched together into the count registers, with
-STATUS.FRAME_DONE, within 10 core_clk cycles after its last word has left.
+Each delivered frame gives three counts, latched together into the count registers with
+FRAMES_DELIVERED, STATUS.FRAME_DONE and STATUS.UNCORRECTABLE within 10 core_clk cycles after its
+last word has left.
 
 ====================  ==========================================================================
 Count                 Meaning
@@ -130,9 +133,9 @@ In EFEC a bit flipped by both stages is counted once by each stage. The counts s
 Registers
 ---------
 
-The registers are 32 bits wide at byte addresses that are multiples of four. Unlisted addresses
-read as zero and ignore writes. Every response is OKAY. A write changes only the bytes whose
-write strobe is set.
+The registers are 32 bits wide at byte addresses that are multiples of four, and address bits 1:0
+are ignored. Unlisted addresses, and bits that the tables do not list, read as zero and ignore
+writes. Every response is OKAY. A write changes only the bytes whose write strobe is set.
 
 =======  ================  ======  ==========  =================================================
 Offset   Name              Access  Reset       Contents
@@ -188,6 +191,9 @@ A read and a write of one address               The read returns the value befor
                                                 taking the write's cycle as the one in which it
                                                 takes effect
 A frame-done event and a read of STATUS         The read returns the value before the event
+A CONTROL write and a frame's word 0            The frame takes the new mode if its word 0 is in
+                                                the second core_clk cycle of the axi_clk cycle,
+                                                and the old one if it is in the first
 ==============================================  ==================================================
 
 Resets
@@ -202,15 +208,16 @@ first line_frame_start that comes two or more core_clk cycles after the release 
 that starts earlier is ignored like one that starts within the reset, and is not counted. A frame
 in progress when the reset asserts is not delivered. Register contents stay and AXI transfers go
 on through a core reset, and no count or event of a frame cut by the reset reaches the
-registers.
+registers. A frame whose last word left, or that was lost or dropped, fewer than 5 core_clk cycles
+before core_rst_n falls may be missing from the registers.
 
-While axi_rst_n is low, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
-s_axi_rvalid are low and the registers return to their reset values. A transfer in progress is
-abandoned. The core goes on decoding, and a mode change that the reset causes applies to the
-frames that start after it. Events that occur while axi_rst_n is low, or in the first three
-axi_clk cycles after the release cycle, are not recorded. The ready signals rise by the third
-axi_clk cycle after the release cycle, so a transfer presented in the release cycle waits for
-them.
+While axi_rst_n is low, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid
+are low and the registers return to their reset values. A transfer in progress is abandoned. The
+core goes on decoding. A mode change that the reset causes applies to every frame that starts 4 or
+more core_clk cycles after axi_rst_n falls, and a frame that starts earlier may keep the previous
+mode. Events that occur while axi_rst_n is low, in the release cycle or in the first axi_clk cycle
+after it, are not recorded. The ready signals rise by the third axi_clk cycle after the release
+cycle, so a transfer presented in the release cycle waits for them.
 
 Scan
 ----
@@ -243,8 +250,7 @@ Bit    STATUS field              Set when
                                  uncorrectable
 =====  ========================  ===========================================================
 
-The bit is set within 10 core_clk cycles after the last word of the frame has left, and can be
-set up to two axi_clk cycles before FRAME_DONE of the same frame. It is cleared by writing 1 to
-it, like the other STATUS bits. IRQ_ENABLE has no bit 4 (it reads 0 and ignores writes), so the
-new bit is not gated. In B0, irq is high while STATUS bit 4 is set, or while any of STATUS bits
-3 to 0 and its IRQ_ENABLE bit are both set.
+The bit is set within 10 core_clk cycles after the last word of the frame has left, and can be set
+up to two axi_clk cycles before FRAME_DONE of the same frame. It is cleared by writing 1 to it, like
+the other STATUS bits. IRQ_ENABLE has no bit 4, so the new bit is not gated. In B0, irq is high
+while STATUS bit 4 is set, or while any of STATUS bits 3 to 0 and its IRQ_ENABLE bit are both set.
