@@ -43,10 +43,9 @@ proc place_spare_groups {{reach 100.0}} {
             [expr {[$box xMin] / double($microns)}] [expr {[$box yMin] / double($microns)}] \
             [expr {[$box xMax] / double($microns)}] [expr {[$box yMax] / double($microns)}]]
     }
-    # The SRAM stack's channels hold only the macros' capture and write-back registers, so they
-    # count as no placeable point. Grids go over the west strip, the north band west of the list
-    # RAM and the east strip.
-    set stack [[odb::dbStringProperty_find $block fecrx_region_stack] getValue]
+    # Grids go over the west strip, the north band west of the list RAM and the east strip. The
+    # rows of the SRAM stack's channels, which hold the frame buffer's capture, write-back and
+    # readout logic, get sites one at a time from scripts/spare_grid.py.
     set west [[odb::dbStringProperty_find $block fecrx_region_west] getValue]
     set north [[odb::dbStringProperty_find $block fecrx_region_north] getValue]
     set east [[odb::dbStringProperty_find $block fecrx_region_east] getValue]
@@ -56,7 +55,7 @@ proc place_spare_groups {{reach 100.0}} {
         }
     }
     set sites [exec python3 scripts/spare_grid.py --groups [dict size $groups] --radius $reach \
-        --exclude $stack --region $west --region $north --region $east << [join $rows \n] 2>@ stderr]
+        --region $west --region $north --region $east << [join $rows \n] 2>@ stderr]
 
     # Sites for the axi_clk groups
     # They take the sites nearest the axi_clk registers. Given sites all over the die (run 29), they

@@ -3,7 +3,7 @@
 // while they wait, and leave through egress a fixed number of cycles later.
 module fecrx #(
   parameter int LOCATORS = 6,
-  parameter int SPARE_GROUPS = 230
+  parameter int SPARE_GROUPS = 268
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

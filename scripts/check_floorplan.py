@@ -93,14 +93,6 @@ def check_outline(layout):
           f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, aspect {aspect:.4f} against 3:2 within 2%")
 
 
-def frame_buffer_stack(layout):
-    boxes = [macro["box"] for macro in layout["macros"] if macro["master"] == FRAME_BUFFER]
-    if not boxes:
-        return None
-    return [min(b[0] for b in boxes) - CHANNEL_OUTER, min(b[1] for b in boxes) - CHANNEL_OUTER,
-            max(b[2] for b in boxes) + CHANNEL_OUTER, max(b[3] for b in boxes) + CHANNEL_OUTER]
-
-
 def keepout_box(layout):
     value = layout["properties"].get("fecrx_keepout")
     return [float(v) for v in value.split()] if value else None
@@ -236,16 +228,12 @@ def check_spares(layout):
     check("spare share", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
           f"{len(groups)} groups, {spare_cells} cells of {instances} instances: {100 * share:.2f}%, target 2 to 2.6%")
 
-    # Placeable points: the rows outside the frame buffer's stack, whose channels hold only the
-    # macros' capture and write-back registers, sampled every 5 um along each row.
-    stack = frame_buffer_stack(layout)
+    # Placeable points: every row, the channels of the frame buffer's stack included, sampled every
+    # 5 um along each row.
     points = []
     for x1, y1, x2, y2 in layout["rows"]:
         for x in list(numpy.arange(x1, x2, 5.0)) + [x2]:
-            point = (x, (y1 + y2) / 2)
-            if stack and stack[0] < point[0] < stack[2] and stack[1] < point[1] < stack[3]:
-                continue
-            points.append(point)
+            points.append((x, (y1 + y2) / 2))
     points = numpy.array(points)
     centres = numpy.array([[numpy.mean([(b[0] + b[2]) / 2 for b in g["boxes"]]),
                             numpy.mean([(b[1] + b[3]) / 2 for b in g["boxes"]])] for g in groups])
