@@ -228,15 +228,17 @@ ci-checks:
 
 # Each check of the floorplan script fails on its own bad input.
 check-floorplan-cases:
-	python3 scripts/check_floorplan.py tests/cases/floorplan/good_layout.json \
+	python3 scripts/check_floorplan.py tests/cases/floorplan/good_layout.json --pending /dev/null \
 	    --netlist tests/cases/floorplan/good_netlist.v > $(BUILD)/case.out || (cat $(BUILD)/case.out && false)
 	@for case in tests/cases/floorplan/bad_*.json; do \
 	    netlist=tests/cases/floorplan/good_netlist.v; \
 	    if [ -f $${case%.json}.v ]; then netlist=$${case%.json}.v; fi; \
 	    settings=flow/setup.tcl; \
 	    if [ -f $${case%.json}.tcl ]; then settings=$${case%.json}.tcl; fi; \
+	    pending=/dev/null; \
+	    if [ -f $${case%.json}.pending ]; then pending=$${case%.json}.pending; fi; \
 	    expected=$$(sed -n 's/^ *"expect_fail": *"\([^"]*\)".*/\1/p' $$case); \
-	    if python3 scripts/check_floorplan.py $$case --netlist $$netlist --settings $$settings > $(BUILD)/case.out; then \
+	    if python3 scripts/check_floorplan.py $$case --netlist $$netlist --settings $$settings --pending $$pending > $(BUILD)/case.out; then \
 	        echo "FAIL $$case: the floorplan script passed a bad input"; exit 1; \
 	    fi; \
 	    if ! grep -q "^FAIL $$expected:" $(BUILD)/case.out; then \

@@ -496,8 +496,10 @@ synchronizer's first stage.
 
 Spare groups of two scan flops on the clock tree and in the chains, NAND2, NOR2, two inverters,
 XOR2, MUX2 and tie-high and tie-low cells sit on a grid, so that every placeable point is within
-100 um of one. On the corrected outline that takes about 190 groups. The design has 230, of which
-ten are clocked by axi_clk for the B0 status bit, about 2% of the instances.
+100 um of one, the rows of the SRAM stack's channels included. On the corrected outline that takes
+265 groups at the grid's reach of 96 um, 93 more than the rows outside the stack alone, since the
+channels hold the frame buffer's capture, write-back and readout logic. The design has 268, of which ten are clocked by axi_clk for the B0 status
+bit, about 2.5% of the instances.
 
 B0 change 1 needs each GFEC codeword's solved count beside the readout correction enable, on the
 net codeword_solved_count. B0 change 2 needs a per-frame stage-two-uncorrectable event in the

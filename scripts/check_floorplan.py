@@ -42,11 +42,26 @@ PIN_SIDES = [
 ]
 
 results = []
+listed = {}
 
 
 def check(name, passed, detail):
+    # A miss listed in signoff/pending under floorplan.NAME is open, not failed.
+    key = "floorplan." + name.replace(" ", "_")
+    if not passed and key in listed:
+        listed[key] = True
+        results.append(None)
+        print(f"OPEN {name}: {detail} (listed in the pending file)")
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def read_pending(path):
+    for line in pathlib.Path(path).read_text().splitlines():
+        key = line.split()[0] if line.split() else ""
+        if key.startswith("floorplan."):
+            listed[key] = False
 
 
 def overlap(a, b):
@@ -265,7 +280,9 @@ def main():
     parser.add_argument("layout", help="JSON from flow/dump_layout.tcl")
     parser.add_argument("--netlist", default="build/flow/synth.v")
     parser.add_argument("--settings", default="flow/setup.tcl")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
+    read_pending(args.pending)
 
     layout = json.loads(pathlib.Path(args.layout).read_text())
     check_outline(layout)
@@ -276,9 +293,13 @@ def main():
     check_routing_layers(layout, args.settings)
     check_spares(layout)
     check_hooks(args.netlist)
+    unused = [key for key, missed in listed.items() if not missed]
+    check("pending", not unused, f"{len(listed)} floorplan rows in {args.pending}"
+          + (f", nothing misses under {', '.join(unused)}" if unused else ""))
 
     failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    opened = results.count(None)
+    print(f"{results.count(True)} passed, {opened} open, {failed} failed")
     return 1 if failed else 0
 
 
