@@ -14,7 +14,7 @@ Hand-off views
 File                                   Contents
 =====================================  =====================================================
 fecrx.gds                              layout, streamed with the kit's cell and SRAM layouts
-fecrx.lef                              abstract: outline, pins, obstructions on met1 to met5
+fecrx.lef                              abstract: outline, pins, obstructions outside the keep-out
 fecrx.v                                final netlist, without fill, tap and spacer cells
 fecrx_slow.lib, fecrx_typical.lib,     timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and
 fecrx_fast.lib                         ff 1.95 V -40 C, each written in a session of its own
@@ -81,7 +81,9 @@ Keep-out
 The north-east corner of the block, x = 2,205 to 3,240 um and y = 1,618.1 to 2,160 um from the
 block's origin (1,035 x 542 um, 8.0% of the outline), is kept free below met5 for the chip's
 process monitor: no cells, pins or wires on met1 to met4. The chip may route over it on met5 only
-where the block's own met5 straps leave room.
+where the block's own met5 straps leave room. The abstract obstructs the outline less this corner
+on every layer it uses, and the met5 straps, which cross the corner, stand in it as supply pins.
+``make handoff`` holds each abstract to the keep-out box (scripts/check_abstract.py).
 
 Spare groups
 ------------
