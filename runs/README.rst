@@ -94,4 +94,7 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 49     c022eaf   placement, congestion probe   +0.051     --         +0.154     2,135      --        --          r49_list_ram_address.rst
                  (trial: list RAM's port 1
                  address held at its select)
+50     157c914   ECO round 1, stopped          -7.550     --         -0.488     2,878      867       --          r50_repaired_rtl.rst
+                 (repaired RTL, 268 spare
+                 groups in the channels)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -26,42 +26,54 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 Neither stepping is signed off. The RTL is frozen at commit 56fc205 (plan, RTL freeze): from
 there on, an RTL change names the report, review finding or failing test that calls for it.
 
-Run 48 is the figure of record for both steppings. A clone of commit c022eaf with an empty build
-folder ran `make release` at twelve threads: synthesis to GDS with the two-round ECO stage, A0's
-hand-off views, the floorplan script, the four-state check, the scan shift through all 16
-chains, the clock report, B0 with its views, and the base-layer comparison, in 2 h 54 min. The
-two sign-off runs stopped at once, since the Makefile passed --release with --record, which the
-command refuses; both were then run with --record alone on the same build, and the Makefile now
-keeps the two apart (runs/r48_clean_checkout_via_in_pin.rst). The release bars have not been
-applied yet.
+The RTL has since been repaired for five faults found in simulation, each with a bench case that
+fails before the repair and passes after it, on A0 and on B0: a core reset of one or two cycles
+counted phantom frame events, an AXI reset pulse that no axi_clk edge saw left CONTROL.MODE set,
+a GFEC frame cut during the first words of a row's readout left a codeword of the next frame
+uncorrected, one cut while its uncorrectable codewords were reported added one to the next frame's
+UNCORRECTABLE, and a lone EFEC stage-one correction in bit lane 30 or 31 of row 3 was counted in the
+next frame. The spare groups now reach the rows of the SRAM stack's channels (268 groups), and the
+abstract LEF leaves the keep-out open below met5. On the repaired RTL the bench passes 16 of 16 on
+A0 and on B0, coverage and mutants pass, and CI's checks through global placement pass (a clean
+clone of commit c5b2689 with an empty HOME at three threads, 55 min beside a layout run).
 
-A0's sign-off gave SIGNOFF OPEN with 22 checks passed. Against run 47, setup at ss improved from
--9.313 to -6.897 ns (87 endpoints), DRC by the deck from 75 to 49, LVS shorts from 3 to 1 and
-antenna nets from 1,266 to 1,239; routing faults rose from 180 to 195, and one hold endpoint misses
-by 1.9 ps at tt. What holds the design back is the band under the list RAM: global routing overflows
-by 2,124 tracks, mostly over the list RAM, and the nets that it detours carry the worst setup paths
-and most of the electrical misses. B0's sign-off gave SIGNOFF OPEN with 23 checks passed, on A0's
-misses, which it carries, and 18 routing faults, 10 router shorts, 5 LVS shorts, 4 deck violations
-and 17 slew pins of its own. Its frozen check and the equivalence of the ECO netlist with the
-patched RTL pass, and the base layers of B0's GDS now match A0's on every layer through li1, since
-A0 routes with via-in-pin on li1 from this run on. Every miss of both steppings stands in
-signoff/pending with its figure.
+The repaired design has not been laid out to the end. Run 50, its first layout, was stopped in the
+first ECO round with 13,277 routing violations after eight passes, since the congestion had moved
+into the stack's channels with the spare groups added there (runs/r50_repaired_rtl.rst). The
+figures of record below are therefore run 48's, from commit c022eaf, on the RTL before the repairs
+and with 230 spare groups outside the stack; neither stepping of the repaired design has been
+signed off.
 
-| Target | Specification | A0 (run 48) | B0 (run 48) | Status |
+Run 48 was a clone of commit c022eaf with an empty build folder running `make release` at twelve
+threads: synthesis to GDS with the two-round ECO stage, A0's hand-off views, the floorplan script,
+the four-state check, the scan shift through all 16 chains, the clock report, B0 with its views,
+and the base-layer comparison, in 2 h 54 min. The two sign-off runs were made with --record on
+the same build (runs/r48_clean_checkout_via_in_pin.rst). The release bars have not been applied.
+
+A0's sign-off gave SIGNOFF OPEN with 22 checks passed: setup -6.897 ns at ss on 87 endpoints, one
+hold endpoint 1.9 ps short at tt, 195 routing faults and 15 shorts, 49 violations by the deck, one
+LVS short, 1,239 antenna nets, and the clock tree's port skew and slew. What holds that layout back
+is the band under the list RAM, where global routing overflows by 2,124 tracks. B0's sign-off gave
+SIGNOFF OPEN with 23 checks passed, on A0's misses with a few routing faults, shorts and slew pins
+of its own; its frozen check, the equivalence of its ECO netlist with the patched RTL and the
+base-layer comparison passed. Every miss of both steppings stands in signoff/pending with its
+figure.
+
+| Target | Specification | A0 (run 48, before the repairs) | B0 (run 48) | Status |
 |---|---|---|---|---|
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload) | 2.666 Gb/s | met |
 | GFEC latency | at most 2,560 cycles | 2,048 cycles (bench) | 2,048 cycles | met |
 | EFEC latency | at most 4,592 cycles | 4,544 cycles (bench) | 4,544 cycles | met |
-| Bench runs | all pass | 16 of 16 on the RTL, 24 of 24 gatesim items | 16 of 16 on the B0 RTL, 24 of 24 gatesim items | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches | 99.2% lines, 98.2% branches | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of all, 90% in control | 100% of all, 90% in control | met |
+| Bench runs | all pass | 16 of 16 on the repaired RTL (CI rehearsal of c5b2689); run 48: 24 of 24 gatesim items | 16 of 16 on the repaired B0 RTL; run 48: 24 of 24 gatesim items | met on the RTL; gate level not run since the repairs |
+| Line and branch coverage | at least 90% | 99.0% lines, 98.2% branches on the repaired RTL | not run on the repaired B0 RTL | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 in control (85%) on the repaired RTL | not run on B0 | met |
 | Planned size | about 37,000 cells | 100,765 cells at synthesis, 1.58 mm2 of cells after routing | A0's | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 92,754 logic cells of 100,765 at synthesis | A0's cells | met |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2 | A0's outline (frozen) | met |
 | Starting utilization | 45% | 47.3% at the floorplan (100 and 80 um channels in the stack) | A0's | above the target: channels widened for routing |
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%, no cell, row, pin or wire below met5 | A0's cells, pins and rows (frozen); the ECO's wires there not checked | met |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | A0's pins (frozen) | met |
-| Spare groups | about 2%, within 100 um | 230 groups, 2.22% of the instances, farthest placeable point 95.4 um | 32 spare gates used of 1,840, in 15 groups | met |
+| Spare groups | about 2%, within 100 um | run 48: 230 groups outside the stack, whose channel rows were not counted; repaired design (run 50): 268 groups, 2.58% of the instances, farthest placeable point 100.9 um with the channels counted | 32 spare gates used of 1,840, in 15 groups (run 48) | open: 100.9 um, listed |
 | Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -6.897 ns, 87 endpoints, 173 ns in all, on the egress's count of ones | -6.897 ns, as A0 | open |
 | Hold | no violation at any corner | -0.002 ns at tt on one endpoint; met at ss (+0.062) and ff (+0.047) | -0.002 ns at tt on A0's endpoint | open |
 | Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.574 ns at ss, clock slew 939 ps at tt (26 of 25,745 clock pins) | as A0 (tree unchanged) | open |
@@ -109,11 +121,12 @@ runs the model's tests, `signoff run signoff/fecrx.toml --only lock,design,bench
 the flow through global placement with its constraint, macro and supply checks, the floorplan
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
-base-layer comparison's cases, and the cases of the B0 routing script's splice (`make
-b0-hold-cases`: it must stop on a routed net that has vias but no wires). It passed in about 20 minutes
-at commit 6f60ea3 (clean clone, empty HOME, three threads, beside a route trial). Later commits
-change the route and ECO stages, the sign-off targets of the Makefile, the records and the
-documents, none of which CI runs.
+base-layer comparison's cases, the cases of the B0 routing script's splice (`make
+b0-hold-cases`: it must stop on a routed net that has vias but no wires) and those of the
+abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail).
+The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
+than failed, and fails on such a row under which nothing misses. CI passed in 55 minutes on a
+clean clone of commit c5b2689 with an empty HOME at three threads, beside a layout run.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
@@ -142,13 +155,16 @@ OpenROAD stage uses eight threads, or FECRX_THREADS where two runs share the mac
 table's records say which.
 `make handoff` builds the hand-off views of A0 and B0 in build/handoff: GDS, abstract LEF,
 netlist, Liberty and SPEF at the slow, typical and fast corners (the kit's extraction rules for
-each, one session a corner) and the SDC of each mode; both revisions' were built by make in
-run 48 (not committed). `make congestion-probe STAGE=name` routes a
+each, one session a corner) and the SDC of each mode, and holds each abstract to the keep-out
+(scripts/check_abstract.py); both revisions' views were built by make in run 48 (not committed),
+before the abstract's keep-out was opened, so no layout run has yet written the opened abstract of
+a routed database. `make congestion-probe STAGE=name` routes a
 stage's database globally, for judging a placement.
 
 `make b0-sources` puts the B0 RTL and testbench in build/b0 (the A0 sources with the patches of
 eco/ applied) with their design file, and `signoff run signoff/fecrx_b0.toml --only design,bench`
-runs the B0 bench on them. `make b0` also synthesizes the B0 RTL into build/b0/flow/synth.v, the
+runs the B0 bench on them once build/b0/flow/frozen.toml, which `make b0` writes, exists; without
+it the command stops with SIGNOFF ERROR. `make b0` also synthesizes the B0 RTL into build/b0/flow/synth.v, the
 reference of the equivalence proof, and builds B0 from build/flow/final.odb: flow/eco_b0.tcl
 wires the two changes from spare gates and writes the design with the nets that it touched
 unrouted, scripts/b0_hold_nets.py turns every other routed net into a special net, so that the
@@ -160,7 +176,20 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
 
 ## Open
 
-- Routing in the band under the list RAM. Global routing overflows by 2,124 tracks (runs 39, 40
+- The repaired design's layout. Run 50 routed it with 268 spare groups and was stopped in the first
+  ECO round: global routing overflowed by 2,878 tracks (run 48: 2,124), 981 of them in the stack's
+  channels and 992 over the frame-buffer macros, the route stage left 867 violations (508 in the
+  stack), and the ECO's route stood at 13,277 after eight passes. The 93 groups added to the
+  channels bring clock, reset and scan nets into channels that already carry every wire down the
+  stack (runs/r50_repaired_rtl.rst). B0 on the repaired RTL, its ECO and both sign-off runs wait on
+  that layout.
+- Spare reach: 100.9 um against 100 at run 50's placement, listed as floorplan.spare_reach. The
+  grid centres each group's span on its site, and the check measures the mean of the cells'
+  centres, up to 7 um away.
+- The rows of signoff/pending are keyed by whole checks (NAME:CHECK), so a new miss inside a listed
+  check, such as hold at ff, would not fail the sign-off. They are to be keyed by the items that
+  miss once a sign-off report of the repaired design exists; run 48's reports were not kept.
+- Routing in the band under the list RAM (run 48, before the repairs). Global routing overflows by 2,124 tracks (runs 39, 40
   and 48), 1,293 of the 1,910 in its report in grid cells inside a macro, and the detailed router
   then shorts the nets that it sent over the list RAM against the macro's obstructions (run 48:
   195 routing faults, 15 shorts, 49 violations by the deck, 1 LVS short and 239 wires at the list
@@ -194,8 +223,15 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   release` from run 48's clean checkout stopped in both sign-off runs, because the Makefile passed
   --release with --record, which the command refuses; both runs were then made with --record
   alone on the same build.
-- Two control mutants survive (signoff's mutants check passes at 90% in control, sign-off of run
-  48). wb3_valid stuck at 1 as the enable of wb_old_flip cannot be seen at the outputs, by
+- Three control mutants survive (signoff's mutants check passes at 85% in control, on the
+  repaired RTL). wb3_valid stuck at 1 as the enable of wb_old_flip cannot be seen at the outputs, by
   reading the RTL: the row corrector uses wb_old_flip only in the cycle after wb3_valid, when it
   holds the same word either way. abort_tag inverted in the row syndrome's stop request has no
-  test that catches it (runs/r13_cut_frames.rst argues that no port can see it).
+  test that catches it (runs/r13_cut_frames.rst argues that no port can see it). Bit 2 of a
+  codeword's fetch_index in the RS corrector, inverted at the flop's output, is written back
+  inverted when the index holds, so it reads right an odd number of cycles after each write. Every
+  write that leads to a fetch lands 7 cycles (an increment) or 3 cycles (a row prefetch) before it;
+  only a row takeover with leftover fetches could fetch on an even count, and since the corrector
+  drops a partly taken-over row on a cut no leftovers remain. A probe on the bench's twelve runs and
+  33 extra cut-frame runs found no such fetch; the argument rests on that reading and those runs,
+  not on a proof.
