@@ -88,12 +88,13 @@ on every layer it uses, and the met5 straps, which cross the corner, stand in it
 Spare groups
 ------------
 
-230 spare groups stand on a grid over the logic regions, each with a tie cell, two scan flops
-(sdfrtp_1), a mux2, a nand2, a nor2, an xor2 and two inverters, so that every placeable point is
-within 100 um of one; the ten nearest the axi_clk registers are clocked by axi_clk, the others
-by core_clk. Their inputs are tied, and their flops are stitched into the scan chains of their
-clock. B0's two changes use 32 of the 1,840 spare cells, in groups 0 to 4, 10 and 100 to 119
-(the ECO's log names each); the rest are free for a later stepping.
+268 spare groups stand on a grid over every row, the channels of the SRAM stack included, each
+with a tie cell, two scan flops (sdfrtp_1), a mux2, a nand2, a nor2, an xor2 and two inverters,
+so that every placeable point is within about 100 um of one (the README gives the measured
+figure); the ten nearest the axi_clk registers are clocked by axi_clk, the others by core_clk.
+Their inputs are tied, and their flops are stitched into the scan chains of their clock. B0's two
+changes take the spare gates nearest the pins they join, and the ECO's log names each; in the
+layout of 230 groups they used 32 of the 1,840 spare cells, in 15 groups.
 
 B0 stepping
 -----------
