@@ -64,9 +64,9 @@ figure.
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload) | 2.666 Gb/s | met |
 | GFEC latency | at most 2,560 cycles | 2,048 cycles (bench) | 2,048 cycles | met |
 | EFEC latency | at most 4,592 cycles | 4,544 cycles (bench) | 4,544 cycles | met |
-| Bench runs | all pass | 16 of 16 on the repaired RTL (CI rehearsal of c5b2689); run 48: 24 of 24 gatesim items | 16 of 16 on the repaired B0 RTL; run 48: 24 of 24 gatesim items | met on the RTL; gate level not run since the repairs |
-| Line and branch coverage | at least 90% | 99.0% lines, 98.2% branches on the repaired RTL | not run on the repaired B0 RTL | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 in control (85%) on the repaired RTL | not run on B0 | met |
+| Bench runs | all pass | 16 of 16 on the repaired RTL (CI rehearsal of c5b2689); run 48: 24 of 24 gatesim items | 16 of 16 on the repaired B0 RTL (an `--only` run on the RTL of commit c5b2689, with a stand-in for the frozen table that only `make b0` writes); run 48: 24 of 24 gatesim items | met on the RTL; gate level not run since the repairs |
+| Line and branch coverage | at least 90% | 99.0% lines, 98.2% branches on the repaired RTL | 99.0% lines, 98.2% branches on the repaired B0 RTL | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 in control (85%) on the repaired RTL | 30 of 30, 17 of 20 in control (85%) on the repaired B0 RTL | met |
 | Planned size | about 37,000 cells | 100,765 cells at synthesis, 1.58 mm2 of cells after routing | A0's | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 92,754 logic cells of 100,765 at synthesis | A0's cells | met |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2 | A0's outline (frozen) | met |
