@@ -97,4 +97,7 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 50     157c914   ECO round 1, stopped          -7.550     --         -0.488     2,878      867       --          r50_repaired_rtl.rst
                  (repaired RTL, 268 spare
                  groups in the channels)
+51     c3b5f77   placement, congestion probe   -0.006     --         --         1,920      --        --          r50_repaired_rtl.rst
+                 (trial: run 48's 230 spare
+                 groups outside the stack)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -43,21 +43,43 @@ ECO round 1 nets routed again  3,121                       2,612
 ECO round 1 route              267 after twenty passes     13,277 after eight passes, stopped
 =============================  ==========================  ==========================
 
-Diagnosis
----------
+Where the congestion lies
+-------------------------
 
-The congestion moved from the list RAM to the stack. Of the 2,586 tracks of overflow in the global
+In run 50 the congestion lies in the stack. Of the 2,586 tracks of overflow in the global
 router's congestion report, 981 lie in grid cells of the stack's channels and 992 in grid cells
 over the frame-buffer macros, against 468 over the list RAM and 131 in the rest of the north band.
-Run 48's report had 1,293 of its 1,910 inside a macro, mostly the list RAM. Of the 867 violations
-left by the route stage, 508 lie in the stack and 359 over the list RAM. The 93 groups added to
-the channels each bring two flops on the clock tree, a reset and a scan-in and scan-out net into
-channels that already carry the frame buffer's capture, write-back and readout logic and every
-wire down the stack (runs/r17_channels.rst). The ECO's first pass then met 21,243 violations, and
-eight passes brought them only to 13,277.
+Run 48's report had 1,293 of its 1,910 inside a macro, most of them over the list RAM. Of the 867 violations
+left by the route stage, 508 lie in the stack and 359 over the list RAM. The ECO's first pass then
+met 21,243 violations, and eight passes brought them only to 13,277. The picture is the routed
+database before the ECO (runs/r50_route.png).
 
-The picture is the routed database before the ECO (runs/r50_route.png). Run 51 places the same RTL
-with the spare groups of run 48 to see what the channel groups cost at placement.
+Run 51: the same RTL with run 48's spare groups
+-----------------------------------------------
+
+To see what the 93 groups added to the channels cost, a clone of commit c3b5f77 with
+flow/spares.tcl as at c022eaf (the stack left out of the grid) and 230 groups ran to placement at
+ten threads, and both placed databases were routed globally by flow/congestion_probe.tcl (run 50's
+at four threads). The reports were summed by region as above:
+
+==============================================  ==============  ==============
+Placed database, probe on placement             Run 50 (268)    Run 51 (230)
+==============================================  ==============  ==============
+Setup at ss after placement repair (ns)         +0.054          -0.006
+Overflow in the congestion report (tracks)      1,832           1,920
+of it in grid cells without capacity            1,148           1,069
+stack's channels                                1,020           1,097
+over the frame-buffer macros                    575             553
+over the list RAM                               97              59
+rest of the north band                          134             205
+==============================================  ==============  ==============
+
+Without the channel groups the placement overflows as much, in the same places, so the groups do
+not account for the stack's congestion at placement. Run 47's probe gave 1,813 tracks, about the
+same. The rise from 1,832 at placement to 2,878 at the global-route stage, against 1,813 to
+2,124 in runs 47 and 48, comes with the clock tree or the global-route stage, and it has not been
+traced. The global-route stage kept its first route, since the clock balancing ended worse (a
+spread of 3,073.9 register-ns against 2,922.0).
 
 Not run
 -------

@@ -38,8 +38,8 @@ A0 and on B0, coverage and mutants pass, and CI's checks through global placemen
 clone of commit c5b2689 with an empty HOME at three threads, 55 min beside a layout run).
 
 The repaired design has not been laid out to the end. Run 50, its first layout, was stopped in the
-first ECO round with 13,277 routing violations after eight passes, since the congestion had moved
-into the stack's channels with the spare groups added there (runs/r50_repaired_rtl.rst). The
+first ECO round with 13,277 routing violations after eight passes, with most of its congestion in
+the SRAM stack's channels (runs/r50_repaired_rtl.rst). The
 figures of record below are therefore run 48's, from commit c022eaf, on the RTL before the repairs
 and with 230 spare groups outside the stack; neither stepping of the repaired design has been
 signed off.
@@ -179,10 +179,11 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
 - The repaired design's layout. Run 50 routed it with 268 spare groups and was stopped in the first
   ECO round: global routing overflowed by 2,878 tracks (run 48: 2,124), 981 of them in the stack's
   channels and 992 over the frame-buffer macros, the route stage left 867 violations (508 in the
-  stack), and the ECO's route stood at 13,277 after eight passes. The 93 groups added to the
-  channels bring clock, reset and scan nets into channels that already carry every wire down the
-  stack (runs/r50_repaired_rtl.rst). B0 on the repaired RTL, its ECO and both sign-off runs wait on
-  that layout.
+  stack), and the ECO's route stood at 13,277 after eight passes. A placement of the same RTL with
+  run 48's 230 groups outside the stack (run 51) overflowed as much on its probe (1,920 tracks
+  against run 50's 1,832), so the channel groups do not explain it; the rise from placement to the
+  global-route stage, larger than in run 48, has not been traced (runs/r50_repaired_rtl.rst). B0
+  on the repaired RTL, its ECO and both sign-off runs wait on that layout.
 - Spare reach: 100.9 um against 100 at run 50's placement, listed as floorplan.spare_reach. The
   grid centres each group's span on its site, and the check measures the mean of the cells'
   centres, up to 7 um away.
