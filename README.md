@@ -126,7 +126,7 @@ b0-hold-cases`: it must stop on a routed net that has vias but no wires) and tho
 abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail).
 The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
 than failed, and fails on such a row under which nothing misses. CI passed in 55 minutes on a
-clean clone of commit c5b2689 with an empty HOME at three threads, beside a layout run.
+clean clone of commit c5b2689 with an empty HOME at three threads, beside a layout run; the commits after it change only documents and run records.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
