@@ -31,7 +31,7 @@ INPUTS_cts := flow/cts.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/scan_
 INPUTS_grt := flow/grt.tcl flow/clock_rebalance.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/layer_adjustments.tcl flow/reports.tcl $(SETUP) $(SDC)
 INPUTS_route := flow/route.tcl $(SETUP) $(SDC)
 INPUTS_final := flow/finish.tcl flow/export.tcl $(SETUP) $(SDC)
-INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/reports.tcl $(SETUP) $(SDC)
+INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/reports.tcl $(SETUP) $(SDC)
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -95,17 +95,30 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
 # The timing ECO runs on the routed database in two rounds, ahead of filler and GDS.
+# Each round's detailed route runs in a session of its own (flow/eco_route.tcl), which ends with
+# code 3 when the router stops on a pin without access point; a fresh session then routes the
+# database that it wrote, six sessions at most.
+define eco_route
+	rm -f $(BUILD)/$(1)_access.txt
+	for attempt in 1 2 3 4 5 6; do \
+	    FECRX_ECO_STAGE=$(1) $(OPENROAD) -log $(BUILD)/$(1)_route_$$attempt.log flow/eco_route.tcl; status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 6 ]; then exit 1; fi; \
+	done
+endef
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.hash
 	for corner in slow fast; do \
 	    FECRX_EXTRACT_STAGE=route FECRX_EXTRACT_CORNER=$$corner $(OPENROAD) -log $(BUILD)/extract_route_$$corner.log flow/extract.tcl || exit 1; \
 	done
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+	$(call eco_route,eco)
 
 $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(BUILD)/eco.hash
 	for corner in slow fast; do \
 	    FECRX_EXTRACT_STAGE=eco FECRX_EXTRACT_CORNER=$$corner $(OPENROAD) -log $(BUILD)/extract_eco_$$corner.log flow/extract.tcl || exit 1; \
 	done
 	FECRX_ECO_ROUND=2 $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
+	$(call eco_route,eco2)
 
 $(BUILD)/final.odb: $(BUILD)/eco2.odb $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
