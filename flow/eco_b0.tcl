@@ -16,6 +16,12 @@ set_layers
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 
+# The keep-out box goes to the finish session, whose database is read from DEF and would
+# otherwise lack it; the abstract is cut to it.
+set channel [open $out/keepout.txt w]
+puts $channel [[odb::dbStringProperty_find $block fecrx_keepout] getValue]
+close $channel
+
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

@@ -38,6 +38,11 @@ if {![design_is_routed]} {
     error "B0 finish: design has unrouted nets"
 }
 
+# A0's keep-out box, as the ECO session read it, for the abstract
+set channel [open $out/keepout.txt]
+odb::dbStringProperty_create $block fecrx_keepout [string trim [read $channel]]
+close $channel
+
 write_db $out/final.odb
 write_netlist $out/views/fecrx.v
 write_gds $out
