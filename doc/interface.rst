@@ -215,8 +215,8 @@ While axi_rst_n is low, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid
 are low and the registers return to their reset values. A transfer in progress is abandoned. The
 core goes on decoding. A mode change that the reset causes applies to every frame that starts 4 or
 more core_clk cycles after axi_rst_n falls, and a frame that starts earlier may keep the previous
-mode. Events that occur while axi_rst_n is low, in the release cycle or in the first axi_clk cycle
-after it, are not recorded. The ready signals rise by the third axi_clk cycle after the release
+mode. Events that occur while axi_rst_n is low, in the release cycle or in the first two axi_clk
+cycles after it, are not recorded. The ready signals rise by the third axi_clk cycle after the release
 cycle, so a transfer presented in the release cycle waits for them.
 
 Scan

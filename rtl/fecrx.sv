@@ -78,13 +78,18 @@ module fecrx #(
     .synced_reset_n (axi_reset_n)
   );
 
-  // CONTROL.MODE clears from this copy, so it must take an AXI reset too short for any edge
-  fecrx_reset_sync #(.SYNCHRONOUS_ASSERT(1'b1), .HOLD_PULSES(1'b1)) u_axi_sync_reset (
-    .clock          (axi_clk),
-    .reset_n        (axi_rst_n),
-    .scan_mode      (scan_mode),
-    .synced_reset_n (axi_sync_reset_n)
-  );
+  // CONTROL.MODE clears from this copy, which the core samples, so it changes at axi_clk edges
+  // only. It is axi_reset_n taken at each edge: axi_reset_n asserts at once and stays low until two
+  // edges have seen the release, so even an AXI reset pulse that no edge sees reaches MODE at the
+  // next edge. A synchronizer of its own on axi_rst_n would have a first stage equal to
+  // u_axi_reset's, which synthesis merges, leaving one first stage that feeds two second stages.
+  logic axi_reset_taken_n;
+
+  always_ff @(posedge axi_clk) begin
+    axi_reset_taken_n <= axi_reset_n;
+  end
+
+  assign axi_sync_reset_n = scan_mode ? axi_rst_n : axi_reset_taken_n;
 
   // Frame bus
   logic        mode;

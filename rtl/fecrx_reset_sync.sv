@@ -1,11 +1,8 @@
 // Two-flop reset synchronizer with synchronous release, bypassed in scan mode.
 // SYNCHRONOUS_ASSERT = 1 also asserts on a clock edge, for flops whose outputs
-// are read by the other clock domain. HOLD_PULSES = 1 with it clears the first stage at once, so
-// that the next edge takes even a pulse that no edge saw. The output then asserts an edge sooner
-// and the flops that read it act as the second stage.
+// are read by the other clock domain.
 module fecrx_reset_sync #(
-  parameter bit SYNCHRONOUS_ASSERT = 1'b0,
-  parameter bit HOLD_PULSES = 1'b0
+  parameter bit SYNCHRONOUS_ASSERT = 1'b0
 ) (
   input  logic clock,
   input  logic reset_n,
@@ -16,19 +13,7 @@ module fecrx_reset_sync #(
   logic [1:0] stages;
 
   // The same reset port also feeds the asynchronous copy, by design
-  if (SYNCHRONOUS_ASSERT && HOLD_PULSES) begin : g_held
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        stages[0] <= 1'b0;
-      end else begin
-        stages[0] <= 1'b1;
-      end
-    end
-
-    always_ff @(posedge clock) begin
-      stages[1] <= stages[0];
-    end
-  end else if (SYNCHRONOUS_ASSERT) begin : g_synchronous
+  if (SYNCHRONOUS_ASSERT) begin : g_synchronous
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clock) begin
       stages <= {stages[0], reset_n};

@@ -114,12 +114,10 @@ module fecrx_infra_harness (
     .synced_reset_n (axi_reset_n)
   );
 
-  fecrx_reset_sync #(.SYNCHRONOUS_ASSERT(1'b1), .HOLD_PULSES(1'b1)) u_axi_sync_reset (
-    .clock          (axi_clk),
-    .reset_n        (axi_rst_n),
-    .scan_mode      (1'b0),
-    .synced_reset_n (axi_sync_reset_n)
-  );
+  // As in fecrx.sv: axi_reset_n taken at each axi_clk edge
+  always_ff @(posedge axi_clk) begin
+    axi_sync_reset_n <= axi_reset_n;
+  end
 
   logic        mode;
   logic [31:0] fb_data;
