@@ -278,8 +278,9 @@ are timed at speed in both functional modes (second review case 5).
 
 Flops whose outputs cross between the two domains take their reset synchronously in their own
 clock, so that a reset of one domain alone never changes a crossing signal between clock edges
-(second review case 4). The copy that clears CONTROL.MODE holds an AXI reset until an edge has
-seen it, so even a pulse between two edges clears the mode. Core events reach the AXI side as
+(second review case 4). The copy that clears CONTROL.MODE is the AXI reset after its
+synchronizer, taken again at each axi_clk edge: that reset asserts at once and holds until two
+edges have seen the release, so even a pulse between two edges clears the mode at the next edge. Core events reach the AXI side as
 toggles beside stable snapshots. The AXI side takes no event while the core is in reset, nor in
 the two cycles after it, because the core's event counters clear a cycle late and the AXI side
 must first copy their cleared values at an axi_clk edge.
