@@ -100,4 +100,10 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 51     c3b5f77   placement, congestion probe   -0.006     --         --         1,920      --        --          r50_repaired_rtl.rst
                  (trial: run 48's 230 spare
                  groups outside the stack)
+52     4f525fa   sign-off (run 50's route;     -6.816    -108.3     -0.148     2,878      556       1.58 mm2    r52_repaired_layout.rst
+                 ECO routes in sessions of
+                 their own); rtl and
+                 crossings FAIL
+52 B0  ec4419f   B0 on run 52's final          -6.816    -108.4     -0.148     --         566       --          r52_repaired_layout.rst
+                 database; base layers PASS
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================
