@@ -110,7 +110,9 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  mend; ECO stopped)
 54     eb14972   global route, twenty          --        --         --         22,390     --        --          r53_global_route_iterations.rst
                  iterations (stopped)
-55     afc35e0   global route, ten             -1.270    -216.3     -0.388     3,893      --        --          r53_global_route_iterations.rst
-                 iterations; detailed route
-                 stopped at session end
+55     afc35e0   detailed route (global        -1.601    -111.2     -0.599     3,893      1,079     --          r55_detailed_route.rst
+                 route of ten iterations);
+                 first ECO round stopped,
+                 its route capped at ten
+                 passes from 20919ea
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -54,8 +54,12 @@ violations after ten passes, 4,060 of them over the macros; its ECO was stopped.
 stage now runs ten congestion iterations in place of thirty (commit afc35e0): on run 53's clock
 tree the router's overflow rose after its nineteenth iteration, and it keeps its last iteration's
 routes. Run 55, the same clock tree routed with ten, came to 3,893 tracks and -1.270 ns on the
-guides (run 53: -2.855). Its detailed route was stopped at the end of the session, so no layout of
-commit b005d7a exists yet, and run 52 stays the figure of record below.
+guides (run 53: -2.855). Its detailed route left 1,079 violations after ten passes (run 50: 867),
+504 of them over the macros and 278 beside the list RAM's north-west corner, and extraction of it
+gave -1.601 ns of setup at ss and -0.599 ns of hold (runs/r55_detailed_route.rst). Its ECO has not
+ended: the first round's route, then capped at twenty passes, slowed to 17 minutes a pass and was
+stopped, and each round's route is now capped at ten (commit 20919ea). No layout of commit b005d7a
+exists yet, and run 52 stays the figure of record below.
 
 A0's sign-off passed 20 checks. Beyond rtl and crossings it misses setup by 6.816 ns at ss on 39
 endpoints, hold by 0.148 ns at tt and 0.080 ns at ff on four scan-input endpoints, the clock tree's
@@ -153,7 +157,8 @@ The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make rou
 and redone only when its inputs change. Each ECO round repairs in one session (flow/eco.tcl) and
 routes in another (flow/eco_route.tcl); when the router stops on a pin without an access point, that
 session destroys the cell's wires, writes the database and ends with code 3, and make starts a
-fresh one, six sessions at most.
+fresh one, six sessions at most. Each round's detailed route stops after ten passes, as the route
+stage's does.
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database (`HEATMAP="Placement Density"` adds that heat map to the picture).
 `make signoff` rebuilds the design to GDS, runs the whole sign-off (recording its figures in
@@ -192,8 +197,8 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
 
 - The mend of the AXI reset (commit b005d7a) has not been laid out to GDS. Run 52's layout is of
   the RTL before it, on which the rtl and crossings checks of both steppings fail; both are listed
-  in signoff/pending. Run 55 took it to global routing (3,893 tracks over); the detailed route, the
-  ECO, B0 and both sign-offs are still to run on it.
+  in signoff/pending. Run 55 took it through detailed routing (1,079 violations) into the ECO; the
+  ECO's two rounds, the finish, B0 and both sign-offs are still to run on it.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
   them are full, and the detailed router, which keeps to the guides, leaves its violations there:
   run 52's ECO route left 518, 354 of them over frame-buffer macro 0 on its write-back nets, and run
