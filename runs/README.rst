@@ -112,7 +112,7 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  iterations (stopped)
 55     afc35e0   detailed route (global        -1.601    -111.2     -0.599     3,893      1,079     --          r55_detailed_route.rst
                  route of ten iterations);
-                 first ECO round stopped,
-                 its route capped at ten
-                 passes from 20919ea
+                 first ECO round, its route
+                 capped at ten passes
+                 (20919ea)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -72,10 +72,16 @@ In the late passes the router worked on about two of its twelve threads. At that
 remaining passes would have ended after the session, and a stopped route leaves no database, so
 the next session would have begun the round again. It was stopped in its eleventh pass, and
 commit 20919ea caps each round's route at ten passes, as the route stage is capped. The stage
-then started again from its extraction at 05:37 on the same routed database.
+then started again from its extraction at 05:37 on the same routed database, at commit 20919ea.
+Its extraction, repair and route passes repeated the first attempt's figures exactly, and the
+round wrote eco.odb at 07:13 with 1,078 violations: 517 outside the macros, 189 over frame-buffer
+macro 3, 170 over the list RAM, 138 over macro 7, 50 over macro 0 and 14 over macro 6. The
+session's closing timing, on global-route estimates and not on extraction, read -4.928 ns of
+setup (TNS -94.3 ns) and +0.017 ns of hold; the second round's extraction, which started at
+07:14, was stopped with the session.
 
 Not yet run on this layout
 --------------------------
 
-The second ECO round, the finish (filler and GDS), B0 on the final database, the hand-off views,
-the base-layer comparison and both sign-off runs.
+The second ECO round (it starts from eco.odb), the finish (filler and GDS), B0 on the final
+database, the hand-off views, the base-layer comparison and both sign-off runs.

@@ -56,9 +56,9 @@ tree the router's overflow rose after its nineteenth iteration, and it keeps its
 routes. Run 55, the same clock tree routed with ten, came to 3,893 tracks and -1.270 ns on the
 guides (run 53: -2.855). Its detailed route left 1,079 violations after ten passes (run 50: 867),
 504 of them over the macros and 278 beside the list RAM's north-west corner, and extraction of it
-gave -1.601 ns of setup at ss and -0.599 ns of hold (runs/r55_detailed_route.rst). Its ECO has not
-ended: the first round's route, then capped at twenty passes, slowed to 17 minutes a pass and was
-stopped, and each round's route is now capped at ten (commit 20919ea). No layout of commit b005d7a
+gave -1.601 ns of setup at ss and -0.599 ns of hold (runs/r55_detailed_route.rst). Its first ECO
+round ended at 1,078 violations, with each round's route now capped at ten passes (commit 20919ea);
+the second round, the finish, B0 and the sign-offs have not run. No layout of commit b005d7a
 exists yet, and run 52 stays the figure of record below.
 
 A0's sign-off passed 20 checks. Beyond rtl and crossings it misses setup by 6.816 ns at ss on 39
@@ -197,8 +197,8 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
 
 - The mend of the AXI reset (commit b005d7a) has not been laid out to GDS. Run 52's layout is of
   the RTL before it, on which the rtl and crossings checks of both steppings fail; both are listed
-  in signoff/pending. Run 55 took it through detailed routing (1,079 violations) into the ECO; the
-  ECO's two rounds, the finish, B0 and both sign-offs are still to run on it.
+  in signoff/pending. Run 55 took it through detailed routing (1,079 violations) and the first ECO
+  round (1,078); the second round, the finish, B0 and both sign-offs are still to run on it.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
   them are full, and the detailed router, which keeps to the guides, leaves its violations there:
   run 52's ECO route left 518, 354 of them over frame-buffer macro 0 on its write-back nets, and run
