@@ -110,9 +110,11 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  mend; ECO stopped)
 54     eb14972   global route, twenty          --        --         --         22,390     --        --          r53_global_route_iterations.rst
                  iterations (stopped)
-55     afc35e0   detailed route (global        -1.601    -111.2     -0.599     3,893      1,079     --          r55_detailed_route.rst
-                 route of ten iterations);
-                 first ECO round, its route
-                 capped at ten passes
-                 (20919ea)
+55     afc35e0   sign-off (global route of     -15.507    -43.86     +0.037     3,893      898       1.59 mm2    r55_layout.rst
+                 ten iterations; ECO routes
+                 capped at ten passes,
+                 20919ea); rtl and crossings
+                 PASS
+55 B0  de80587   B0 on run 55's final          -15.507    -44.08     +0.037     --         899       --          r55_layout.rst
+                 database; base layers PASS
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -2,32 +2,32 @@ name,figure,value
 fecrx,bench_client_gbps,2.666
 fecrx,bench_efec_latency_cycles,4544
 fecrx,bench_gfec_latency_cycles,2048
-fecrx,cell_area_um2,1.57985e+06
+fecrx,cell_area_um2,1.58726e+06
 fecrx,core_area_um2,6.93792e+06
 fecrx,die_area_um2,6.9984e+06
-fecrx,excepted_endpoints,10286
+fecrx,excepted_endpoints,10288
 fecrx,exceptions,8
-fecrx,hold_slack_ns,-0.148092
+fecrx,hold_slack_ns,0.036961
 fecrx,max_delays_ns,12
 fecrx,period_ns,12.003
-fecrx,power_mw,226.242
-fecrx,setup_slack_ns,-6.81645
-fecrx,synth_cells,101253
+fecrx,power_mw,225.283
+fecrx,setup_slack_ns,-15.5069
+fecrx,synth_cells,101144
 fecrx,timed_endpoints,171883
-fecrx,wire_length_um,7.4805e+06
+fecrx,wire_length_um,7.49967e+06
 fecrx_b0,bench_client_gbps,2.666
 fecrx_b0,bench_efec_latency_cycles,4544
 fecrx_b0,bench_gfec_latency_cycles,2048
-fecrx_b0,cell_area_um2,1.57985e+06
+fecrx_b0,cell_area_um2,1.58726e+06
 fecrx_b0,core_area_um2,6.93792e+06
 fecrx_b0,die_area_um2,6.9984e+06
-fecrx_b0,excepted_endpoints,10284
+fecrx_b0,excepted_endpoints,10286
 fecrx_b0,exceptions,8
-fecrx_b0,hold_slack_ns,-0.148291
+fecrx_b0,hold_slack_ns,0.03692
 fecrx_b0,max_delays_ns,12
 fecrx_b0,period_ns,12.003
-fecrx_b0,power_mw,226.246
-fecrx_b0,setup_slack_ns,-6.81645
-fecrx_b0,synth_cells,101116
+fecrx_b0,power_mw,225.286
+fecrx_b0,setup_slack_ns,-15.507
+fecrx_b0,synth_cells,100949
 fecrx_b0,timed_endpoints,171885
-fecrx_b0,wire_length_um,7.48636e+06
+fecrx_b0,wire_length_um,7.50621e+06

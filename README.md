@@ -10,10 +10,10 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), in two steppings: A0, and
 B0, a metal-only stepping built from A0's spare cells.
 
-![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r52_final.png)
+![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r55_final.png)
 
-*A0 as routed in run 52 (the repaired RTL), supplies hidden: the logic fills the west strip and
-the band above the stack, and the wires down the stack run in its two column channels.*
+*A0 as routed in run 55 (commit b005d7a's RTL), supplies hidden: the logic fills the west strip
+and the band above the stack, and the wires down the stack run in its two column channels.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers,
@@ -34,41 +34,35 @@ lone EFEC stage-one correction in bit lane 30 or 31 of row 3 was counted in the 
 spare groups reach the rows of the SRAM stack's channels (268 groups), and the abstract LEF leaves
 the keep-out open below met5.
 
-Run 52 is the layout of that RTL and the figure of record: A0 from synthesis to GDS (the stages up
-to detailed routing made in run 50 at commit 157c914, the ECO rounds and the finish at commit
-4f525fa, no input of the earlier stages changed between them), B0 on its final database at commit
-ec4419f, the hand-off views of both with their abstracts checked against the keep-out, the
-base-layer comparison, and both sign-off runs with --record (runs/r52_repaired_layout.rst). Both
-sign-offs end SIGNOFF FAIL: their rtl and crossings checks fail on the AXI reset that the repair
-added. Synthesis merged the first stage of MODE's new synchronizer with u_axi_reset's, so one first
-stage fed two second stages, and the RTL check paired the remaining register with the other stage.
-Commit b005d7a takes MODE's reset from axi_reset_n, registered at each axi_clk edge, and synthesis of
-it gives u_axi_reset.stages[0] a single load; the bench passes 16 of 16 on it. That commit has not
-been laid out, so run 52's layout is of the RTL before it, and both failures are listed in
-signoff/pending until a layout of it exists.
+Run 55 is the layout of that RTL (commit b005d7a) and the figure of record: A0 from synthesis to
+GDS, B0 on A0's final database, the hand-off views of both with their abstracts checked against the
+keep-out, the base-layer comparison, and both sign-off runs with --record (runs/r55_layout.rst).
+Its stages through global routing were made at commit afc35e0 (ten congestion iterations), the
+detailed route at commit 8082185 (afc35e0's flow files), the first ECO round at commit 20919ea
+(each round's route capped at ten passes), and the second round, the finish, B0, the views and the
+sign-offs at commit de80587, whose flow files are 20919ea's; no input of an earlier stage changed
+between them. Both sign-offs end
+SIGNOFF FAIL.
 
-Runs 53 to 55 lay out commit b005d7a's RTL (runs/r53_global_route_iterations.rst). Run 53, the
-flow of run 52 unchanged at twelve threads, came to 8,463 tracks of global-route overflow against
-run 50's 2,878, nearly all of the rise on gcells over the SRAMs, and its detailed route to 4,235
-violations after ten passes, 4,060 of them over the macros; its ECO was stopped. The global-route
-stage now runs ten congestion iterations in place of thirty (commit afc35e0): on run 53's clock
-tree the router's overflow rose after its nineteenth iteration, and it keeps its last iteration's
-routes. Run 55, the same clock tree routed with ten, came to 3,893 tracks and -1.270 ns on the
-guides (run 53: -2.855). Its detailed route left 1,079 violations after ten passes (run 50: 867),
-504 of them over the macros and 278 beside the list RAM's north-west corner, and extraction of it
-gave -1.601 ns of setup at ss and -0.599 ns of hold (runs/r55_detailed_route.rst). Its first ECO
-round ended at 1,078 violations, with each round's route now capped at ten passes (commit 20919ea);
-the second round, the finish, B0 and the sign-offs have not run. No layout of commit b005d7a
-exists yet, and run 52 stays the figure of record below.
+A0's sign-off passed 20 checks, among them rtl 6 of 6 and crossings 6 of 6, which failed in run 52
+on a merged AXI reset stage, and it meets hold at every corner (+0.037 ns at tt) and the clock
+tree's port skew (0.496 ns against 0.5 at ss). It misses setup by 15.507 ns at ss on 56 endpoints
+(43.86 ns in all) and by 2.391 ns at tt on one. The worst endpoint, u_frame_buffer.decode_sum[6],
+was upsized by the second ECO round's repair, and that round's route then took its D net, two pins
+65 um apart, 2,843 um over frame-buffer macro 3 and back, and the register's scan-input net 2,975
+um; the flow neither extracts nor repairs after the last round's route. The other misses are the
+clock slew at tt (495 ps on 40 clock pins), slew and capacitance limits on detoured nets, and
+routing, the deck, LVS and antennas, most of them at the list RAM's north-west corner and over
+frame-buffer macros 7 and 3, where routing sent nets across the macros.
 
-A0's sign-off passed 20 checks. Beyond rtl and crossings it misses setup by 6.816 ns at ss on 39
-endpoints, hold by 0.148 ns at tt and 0.080 ns at ff on four scan-input endpoints, the clock tree's
-port skew and slew, slew and capacitance limits on the nets that routing detoured, and routing,
-the deck, LVS and antennas, most of them over frame-buffer macro 0 (south-west), whose write-back
-nets the router sent across the macro, and round the list RAM. B0's sign-off passed 21 checks, among them frozen 6 of 6 and equiv 6 of 6 against the patched RTL, and the base layers match A0's; it fails rtl and crossings for A0's cause, and adds ten routing faults, seven shorts and four LVS shorts where its rewired nets meet A0's held wires in the corrector's area, and one port without an input buffer (s_axi_wdata[4], which the ECO now reads). Every miss of both
-steppings stands in signoff/pending under the check and item that it fails.
+B0's sign-off passed 21 checks, among them frozen 6 of 6, equiv 6 of 6 and rtl 6 of 6 against the
+patched RTL, and crossings 6 of 6, and the base layers match A0's. It carries A0's misses, and adds
+one routing fault, one short and one LVS short where a rewired net (net5100) meets A0's held wires
+by u_rs_corrector.codeword_solved_count[55], three of the ECO's nets over the antenna ratio in place
+of one of A0's, and one port without an input buffer (s_axi_wdata[4], which the ECO now reads).
+Every miss of both steppings stands in signoff/pending under the check and item that it fails.
 
-| Target | Specification | A0 (run 52) | B0 (run 52) | Status |
+| Target | Specification | A0 (run 55) | B0 (run 55) | Status |
 |---|---|---|---|---|
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload) | 2.666 Gb/s | met |
 | GFEC latency | at most 2,560 cycles | 2,048 cycles (bench) | 2,048 cycles | met |
@@ -76,30 +70,31 @@ steppings stands in signoff/pending under the check and item that it fails.
 | Bench runs | all pass | 16 of 16; gatesim 24 of 24 on the synthesized and final netlists | 16 of 16; gatesim 24 of 24 | met |
 | Line and branch coverage | at least 90% | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 in control (85%) | 30 of 30, 17 of 20 in control (85%) | met |
-| Planned size | about 37,000 cells | 101,253 cells at synthesis, 1.58 mm2 of cells after routing | A0's | corrected in the plan (Size) |
-| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 93,197 logic cells of 101,253 at synthesis | A0's cells | met |
+| Planned size | about 37,000 cells | 101,144 cells at synthesis, 1.59 mm2 of cells after routing | A0's | corrected in the plan (Size) |
+| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 93,135 logic cells of 101,144 at synthesis | A0's cells | met |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2 | A0's outline (frozen) | met |
 | Starting utilization | 45% | 47.5% at the floorplan (100 and 80 um channels in the stack) | A0's | above the target: channels widened for routing |
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%; no cell, row, pin or wire below met5 in the final database | the same on B0's final database | met |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | A0's pins (frozen) | met |
-| Spare groups | about 2%, within 100 um | 268 groups, 2.58% of the instances at placement, in every row with the stack's channels; farthest placeable point 100.9 um | 32 spare gates used of 2,144, in 15 groups, the farthest 193 um from the pins that it joins | open: 100.9 um, listed |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -6.816 ns, 39 endpoints, 108.3 ns in all (u_frame_buffer.decode_sum[7] to decoded_row[3]); met at tt (+0.948) | -6.816 ns, as A0 | open |
-| Hold | no violation at any corner | -0.148 ns at tt and -0.080 ns at ff on 4 scan-input endpoints (u_frame_buffer.decoded_macro[1] to decoded_macro[2]); met at ss (+0.027) | as A0, on its endpoints | open |
-| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.864 ns at ss (1.718 ns against 1.2 in shift), clock slew 1,487 ps at tt (81 of 25,822 clock pins) | as A0 (tree unchanged) | open |
+| Spare groups | about 2%, within 100 um | 268 groups, 2.58% of the instances at placement, in every row with the stack's channels; farthest placeable point 100.5 um | 33 spare gates used of 2,144, in 14 groups, the farthest 180.8 um from the pins that it joins | open: 100.5 um, listed |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -15.507 ns, 56 endpoints, 43.86 ns in all (u_frame_buffer.decode_sum[6], detoured by the last ECO route); -2.391 ns at tt on that endpoint | -15.507 ns, as A0 | open |
+| Hold | no violation at any corner | +0.064 ns at ss, +0.037 at tt, +0.050 at ff | +0.063 ns at ss, +0.037 at tt, +0.050 at ff | met |
+| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.496 ns at ss (0.594 against 1.2 in shift); clock slew 495 ps at tt (40 of 25,822 clock pins) | as A0 (tree unchanged) | open: clock slew |
 | Equivalence, structure | sign-off checks pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 | equiv 6 of 6 against the patched RTL, structure 7 of 7, gatesim 24 of 24 | met |
-| Crossings | sign-off's crossings check | 5 of 6: u_axi_reset.stages[0] feeds two second stages | 5 of 6, as A0 | open: RTL mended after run 52, not laid out |
-| RTL against netlist | sign-off's rtl check | 3 of 6: registers, resets and macro inputs differ downstream of the merged stage | 3 of 6, as A0 | open: as crossings |
+| Crossings | sign-off's crossings check | 6 of 6 | 6 of 6 | met |
+| RTL against netlist | sign-off's rtl check | 6 of 6 | 6 of 6 against the patched RTL | met |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,711 flops, one of 1,702 and one of 161, all shift in simulation (CI, commit d95c80f, netlist of global placement) | A0's chains | met |
 | No unknown control output after reset | four-state simulation | none, on the synthesized netlist (CI) | not run on B0 | met on A0 |
-| Signals on met1 to met4 | global route without overflow | 2,878 tracks over (run 50's global route), 981 in the stack's channels and 992 over the frame-buffer macros | A0's | open: routing |
-| Static IR drop | at most 3% per rail | 13.39 mV (0.74%), met5 straps fed at the block's edges, 226.2 mW from the bench workload | 13.39 mV (0.74%) | met |
-| DRC, LVS, antennas | clean | 556 routing faults by the router's checker and 26 shorts, 622 by the deck, 1 LVS short and 1,627 wires at the SRAMs' inner met1, 1,166 antenna nets | 566 routing faults and 33 shorts, 624 by the deck, 5 LVS shorts and A0's 1,627 wires, 1,168 antenna nets | open |
+| Signals on met1 to met4 | global route without overflow | 3,893 tracks over (run 55's global route) | A0's | open: routing |
+| Static IR drop | at most 3% per rail | 9.54 mV (0.53%) on VPWR and 9.32 mV (0.52%) on VGND, met5 straps fed at the block's edges, 225.3 mW from the bench workload | 9.54 mV (0.53%) | met |
+| DRC, LVS, antennas | clean | 898 routing faults by the router's checker and 172 shorts, 225 by the deck, 16 LVS shorts and 1,407 wires at the SRAMs' inner metal, 1,249 antenna nets | 899 routing faults and 173 shorts, 225 by the deck, 17 LVS shorts and A0's 1,407 wires, 1,251 antenna nets | open |
 | Metal-only B0 | only met1 and above change | - | frozen check PASS (6 of 6); base layers PASS on all 27 layers through li1 | met |
 
-The figures are from run 52's sign-off runs unless the row names another source. The floorplan
-script ran on run 50's global placement (`make ci-checks` on this build), and its keep-out and pin
-checks again on both final databases; the scan shift and the four-state check are CI's, on the same
-RTL. `signoff run --early` on the placed database passes its checks (lock, sdc, constrained,
+The figures are from run 55's sign-off runs unless the row names another source. The floorplan
+script ran on run 55's global placement and final database by hand (flow/dump_layout.tcl and
+scripts/check_floorplan.py), and its keep-out and pin checks on B0's final database; the scan shift
+and the four-state check are CI's, on the same RTL. `signoff run --early` on the placed database
+passes its checks (lock, sdc, constrained, exceptions, taps) in CI.
 exceptions, taps) in CI.
 
 ## Layout of the repository
@@ -112,7 +107,7 @@ exceptions, taps) in CI.
 | tests/ | model tests, unit benches, the four-state and scan shift benches, and the checks' bad cases |
 | constraints/ | SDC for the functional modes and scan shift |
 | flow/ | Yosys and OpenROAD scripts, one file a stage, driven by the Makefile |
-| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, and the DEF hold and splice of the B0 route |
+| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, the DEF hold and splice of the B0 route, and a report of routed nets that detour (net_detours.py) |
 | eco/ | the B0 stepping's changes to the RTL and testbench, as patches to a copy |
 | signoff/ | sign-off configurations of A0 and B0 and the specification's limits |
 | doc/ | specification (plan), interface, integration notes, design review |
@@ -137,9 +132,7 @@ b0-hold-cases`: it must stop on a routed net that has vias but no wires) and tho
 abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail).
 The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
 than failed, and fails on such a row under which nothing misses. CI passed in 52 minutes on a
-clean clone of commit d95c80f with an empty HOME at three threads, beside a sign-off run; the
-commits after it change documents, run records, signoff/pending and the global-route stage, which
-CI does not run.
+clean clone of commit de80587.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
@@ -150,7 +143,7 @@ without the top cell and a truncated file must not. On an unrouted A0 GDS of the
 daba844) the comparison with itself passed in 72 s with a peak of 515 MiB resident, and with a
 copy in which one flop was moved by one site it failed on 16 layers in 114 s with a peak of
 593 MiB. On run 42's A0 and B0 GDS it failed on li1.drawing in 214 s (runs/r42_list_ram_nets_kept.rst),
-on run 48's it passed in 154 s, and on run 52's in 336 s.
+on run 48's it passed in 154 s, on run 52's in 336 s, and on run 55's in 389 s.
 
 The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make route`, `make eco`
 (the timing ECO on the routed database) and `make final`, each saving its database in build/flow
@@ -166,17 +159,17 @@ runs/signoff.csv) and then the project's own checks, and then builds B0 with its
 sign-off and compares the base layers. `make release` does the same with the release bars
 (`signoff run --release`), which compare the figures with runs/signoff.csv, so it follows a
 recorded run. From a clean checkout the flow part took 2 h 54 min at twelve threads, both
-steppings with their views and checks (run 48); the two ECO rounds and the finish of run 52 took
-2 h 47 min at eight threads, 50 minutes of it in three routing sessions stopped on pin access.
-Each sign-off run takes about 40 to 90 minutes (run 52: 74 for A0 and 86 for B0, each beside
-other jobs).
+steppings with their views and checks (run 48). Run 55 at twelve threads took 2 h 02 min in
+detailed routing, 1 h 36 min for the first ECO round and 1 h 36 min for the second with the
+finish; B0 took 27 minutes at three threads. Each sign-off run takes about 40 to 90 minutes
+(run 55: 85 for A0 and 90 for B0, each beside other jobs).
 A sign-off run needs up to about 23 GB, so two cannot run side by side on a 48 GB machine. Each
 OpenROAD stage uses eight threads, or FECRX_THREADS where two runs share the machine; the runs
 table's records say which.
 `make handoff` builds the hand-off views of A0 and B0 in build/handoff: GDS, abstract LEF,
 netlist, Liberty and SPEF at the slow, typical and fast corners (the kit's extraction rules for
 each, one session a corner) and the SDC of each mode, and holds each abstract to the keep-out
-(scripts/check_abstract.py); run 52 built both revisions' views (not committed), and each
+(scripts/check_abstract.py); run 55 built both revisions' views (not committed), and each
 abstract passed that check. `make congestion-probe STAGE=name` routes a
 stage's database globally, for judging a placement.
 
@@ -195,43 +188,39 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
 
 ## Open
 
-- The mend of the AXI reset (commit b005d7a) has not been laid out to GDS. Run 52's layout is of
-  the RTL before it, on which the rtl and crossings checks of both steppings fail; both are listed
-  in signoff/pending. Run 55 took it through detailed routing (1,079 violations) and the first ECO
-  round (1,078); the second round, the finish, B0 and both sign-offs are still to run on it.
+- Setup after the last ECO round: -15.507 ns at ss on 56 endpoints (run 55). The second round's
+  repair upsized u_frame_buffer.decode_sum[6], and its route detoured that register's two nets by
+  2.8 mm and 2.6 mm over the stack; 13 of the misses follow from those two nets. The rest are
+  u_egress.record_mode[2] to the readout address registers rd_row and rd_macro (-0.780 ns) and
+  u_bch_frame_search.count_codeword[0] to root_counts (-0.653 ns), where the round's own timing
+  had read -0.475 ns. The flow neither extracts nor repairs after the last round's route; a third
+  round on the second's extraction has not yet been run through sign-off.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
-  them are full, and the detailed router, which keeps to the guides, leaves its violations there:
-  run 52's ECO route left 518, 354 of them over frame-buffer macro 0 on its write-back nets, and run
-  53's route 4,235, 4,060 of them over the macros. The nets cross because their pins stand on both
-  sides of a macro: the placer counts bounding boxes, which a macro does not lengthen, and repair
-  puts its buffers on the straight line between pins (runs/r53_global_route_iterations.rst traces
-  examples). Keeping each macro's write-back and readout logic on one side of it, or more room in
-  the channels, has not been tried. At run 52's sign-off that is 556 routing faults and 26 shorts,
-  622 violations by the deck (583 of them over macro 0), one LVS short and 1,627 wires at the SRAMs'
-  inner met1.
-- Setup: -6.816 ns at ss on 39 endpoints (run 52), worst from u_frame_buffer.decode_sum[7] to
-  decoded_row[3], then from u_egress.record_mode[0] to the readout address registers rd_row and
-  rd_macro (-5.43 ns). Setup at tt is met (+0.948 ns).
-- Hold: -0.148 ns at tt and -0.080 ns at ff on four scan-input endpoints (u_frame_buffer.decoded_macro[1]
-  to decoded_macro[2]). The ECO repairs hold at ss and ff on its own extraction and then routes
-  again, which it does not time.
-- Clock tree: port skew 0.864 ns against 0.5 at ss (1.718 ns against 1.2 in shift) and clock slew of
-  1,487 ps against 150 at tt on 81 clock pins.
-- Slew and capacitance: 286 and 87 pins over at ss, mostly on the detoured nets.
-- Antennas: 1,166 nets. The route and ECO stages repair them only on a route without violations,
+  them are full, and the detailed router, which keeps to the guides, leaves its violations there.
+  The nets cross because their pins stand on both sides of a macro: the placer counts bounding
+  boxes, which a macro does not lengthen, and repair puts its buffers on the straight line between
+  pins (runs/r53_global_route_iterations.rst traces examples). In run 55's final database 177
+  signal nets run more than 1 mm longer than their pins' half perimeter. Keeping each macro's
+  write-back and readout logic on one side of it, or more room in the channels, has not been
+  tried. At run 55's sign-off that is 898 routing faults and 172 shorts (212 of the faults in the
+  100 um square at the list RAM's north-west corner, where its port-0 pins meet the west strip, 220
+  over and beside the list RAM, 139 over frame-buffer macro 7 and 118 over macro 3), 225 violations
+  by the deck, 16 LVS shorts (one of them joins VPWR and VGND) and 1,407 wires at the SRAMs' inner
+  metal.
+- Clock tree: clock slew of 495 ps against 150 at tt on 40 clock pins (run 55).
+- Slew and capacitance: 191 and 75 pins over at ss, mostly on the detoured nets.
+- Antennas: 1,249 nets. The route and ECO stages repair them only on a route without violations,
   which no run has reached.
-- B0 carries A0's misses. Its own are ten routing faults, seven shorts and four LVS shorts where
-  the rewired nets meet A0's held wires in the corrector's area, two more nets over the antenna
-  ratio, and s_axi_wdata[4], an unread input in A0 and so without an input buffer, which the ECO's
-  spare muxes now read directly. All are listed in signoff/pending.
-- Spare reach: 100.9 um against 100 at run 52's placement (100.5 um on commit d95c80f's placement in
-  CI), listed as floorplan.spare_reach. The grid centres
-  each group's span on its site, and the check measures the mean of the cells' centres, up to 7 um
-  away.
+- B0 carries A0's misses. Its own are one routing fault, one short and one LVS short where the
+  rewired net5100 meets A0's held wires by u_rs_corrector.codeword_solved_count[55], three of the
+  ECO's nets over the antenna ratio, and s_axi_wdata[4], an unread input in A0 and so without an
+  input buffer, which the ECO's spare mux now reads directly. All are listed in signoff/pending.
+- Spare reach: 100.5 um against 100 at run 55's placement, listed as floorplan.spare_reach. The
+  grid centres each group's span on its site, and the check measures the mean of the cells'
+  centres, up to 7 um away.
 - ECO routing: in run 52's first round the router stopped three times on a RESET_B pin without an
-  access point (DRT-1231), on cells that the repair had not touched, the same pins as in run 50.
-  Each stop costs a fresh session of about 12 minutes, 8 of them pin access; why those pins lose
-  their access points has not been traced.
+  access point (DRT-1231), on cells that the repair had not touched, the same pins as in run 50;
+  run 55's rounds did not stop. Why those pins lost their access points has not been traced.
 - Floorplan trials judged at placement: the list RAM one tile lower (north channel 55.6 um)
   overflowed by 3,025 tracks on placement against 1,813 (run 41, not kept); a corridor of 130 um
   under the keep-out in place of 80 um overflowed by 6,954 (run 43, not kept: the list RAM moved
