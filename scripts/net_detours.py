@@ -1,11 +1,6 @@
-"""Report routed signal nets that run far beyond their pins' half perimeter.
+"""Routed signal nets against their pins' half perimeter, in OpenROAD's Python.
 
-Run inside OpenROAD's Python: openroad -no_init -exit -python scripts/net_detours.py DATABASE [NETS...]
-
-For each routed signal net the excess is its wire length less the half perimeter of the box round
-its pins (instance pins by their average access point, ports by their pin shapes' centres). The
-report gives the count of nets over 0.2, 0.5 and 1 mm of excess and the forty worst; named NETS are
-reported on their own with length and pins. It reports and does not judge: no limit applies.
+openroad -no_init -exit -python scripts/net_detours.py DATABASE [NETS...]
 """
 
 import sys
