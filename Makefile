@@ -55,7 +55,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
-eco: $(BUILD)/eco2.odb
+eco: $(BUILD)/eco3.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	@test -n "$(RTL)" || (echo "no RTL files: design.json has no file list" && false)
@@ -94,7 +94,7 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.hash
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-# The timing ECO runs on the routed database in two rounds, ahead of filler and GDS.
+# The timing ECO runs on the routed database in three rounds, ahead of filler and GDS.
 # Each round's detailed route runs in a session of its own (flow/eco_route.tcl), which ends with
 # code 3 when the router stops on a pin without access point; a fresh session then routes the
 # database that it wrote, six sessions at most.
@@ -120,7 +120,14 @@ $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(BUILD)/eco.hash
 	FECRX_ECO_ROUND=2 $(OPENROAD) -log $(BUILD)/eco2.log flow/eco.tcl
 	$(call eco_route,eco2)
 
-$(BUILD)/final.odb: $(BUILD)/eco2.odb $(BUILD)/final.hash
+$(BUILD)/eco3.odb: $(BUILD)/eco2.odb $(BUILD)/eco.hash
+	for corner in slow fast; do \
+	    FECRX_EXTRACT_STAGE=eco2 FECRX_EXTRACT_CORNER=$$corner $(OPENROAD) -log $(BUILD)/extract_eco2_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	FECRX_ECO_ROUND=3 $(OPENROAD) -log $(BUILD)/eco3.log flow/eco.tcl
+	$(call eco_route,eco3)
+
+$(BUILD)/final.odb: $(BUILD)/eco3.odb $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
 # B0 stepping: the A0 RTL and testbench with the patches of eco/ applied to a copy, and a design

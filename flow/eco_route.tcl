@@ -1,7 +1,7 @@
 # Detailed route of a timing ECO round, in a session of its own
 # flow/eco.tcl repairs, legalizes and routes the changed nets globally, and writes
 # FECRX_ECO_STAGE_repaired.odb; this script routes it in detail, repairs antennas on a clean route
-# and writes the round's database (eco.odb or eco2.odb).
+# and writes the round's database (eco.odb, eco2.odb or eco3.odb).
 #
 # The router can stop on a pin of a net that the repair never touched (DRT-1231). The nets on that
 # pin's cell then lose their wires, the repaired database is written again, and the session ends

@@ -1,4 +1,4 @@
-# Parasitics of the routed database (route or eco, FECRX_EXTRACT_STAGE) for a round of the
+# Parasitics of a routed database (route, eco or eco2: FECRX_EXTRACT_STAGE) for a round of the
 # timing ECO, one session a corner
 # Extraction drops the router's patch rectangles from the wires, so this session saves no database.
 # The slow corner takes the kit's maximum rules and the fast corner its minimum rules, with the

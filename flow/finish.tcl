@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/export.tcl
-load_stage eco2
+load_stage eco3
 set ::clock_tree_built 1
 read_constraints
 

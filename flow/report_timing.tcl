@@ -9,7 +9,13 @@ if {$stage ni {floorplan pdn global place}} {
     set ::clock_tree_built 1
 }
 read_constraints [expr {$mode eq "shift" ? "constraints/fecrx_shift.sdc" : "constraints/fecrx.sdc"}]
-if {$stage in {grt route final eco}} {
+# Parasitics: the stage's own extraction where flow/extract.tcl wrote one
+if {[file exists $build/${stage}_slow.spef] && [file exists $build/${stage}_fast.spef]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${stage}_$corner.spef
+    }
+    puts "Parasitics: extracted ($build/${stage}_slow.spef, ${stage}_fast.spef)"
+} elseif {$stage in {grt route final eco eco2 eco3}} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
