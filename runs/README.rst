@@ -117,4 +117,7 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  PASS
 55 B0  de80587   B0 on run 55's final          -15.507    -44.08     +0.037     --         899       --          r55_layout.rst
                  database; base layers PASS
+56     7927183   third ECO round on run 55's   -1.538     -14.59     +0.050     --         829       --          r56_third_eco_round.rst
+                 second, by hand (probe;
+                 extraction, gfec mode)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -62,6 +62,10 @@ by u_rs_corrector.codeword_solved_count[55], three of the ECO's nets over the an
 of one of A0's, and one port without an input buffer (s_axi_wdata[4], which the ECO now reads).
 Every miss of both steppings stands in signoff/pending under the check and item that it fails.
 
+Since run 55 the flow runs a third ECO round on the second round's extraction (commit 7927183). It
+has been probed by hand on run 55's database (run 56, under Open) and not taken to GDS or sign-off,
+so run 55 stays the figure of record.
+
 | Target | Specification | A0 (run 55) | B0 (run 55) | Status |
 |---|---|---|---|---|
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload) | 2.666 Gb/s | met |
@@ -147,13 +151,15 @@ on run 48's it passed in 154 s, on run 52's in 336 s, and on run 55's in 389 s.
 
 The flow goes on stage by stage: `make place`, `make cts`, `make grt`, `make route`, `make eco`
 (the timing ECO on the routed database) and `make final`, each saving its database in build/flow
-and redone only when its inputs change. Each ECO round repairs in one session (flow/eco.tcl) and
+and redone only when its inputs change. The ECO runs three rounds, each on an extraction of the
+database that the round before wrote. Each round repairs in one session (flow/eco.tcl) and
 routes in another (flow/eco_route.tcl); when the router stops on a pin without an access point, that
 session destroys the cell's wires, writes the database and ends with code 3, and make starts a
 fresh one, six sessions at most. Each round's detailed route stops after ten passes, as the route
 stage's does.
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
-report a stage's database (`HEATMAP="Placement Density"` adds that heat map to the picture).
+report a stage's database, timing it on the stage's own extraction where the ECO wrote one
+(`HEATMAP="Placement Density"` adds that heat map to the picture).
 `make signoff` rebuilds the design to GDS, runs the whole sign-off (recording its figures in
 runs/signoff.csv) and then the project's own checks, and then builds B0 with its views, runs B0's
 sign-off and compares the base layers. `make release` does the same with the release bars
@@ -193,8 +199,11 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   2.8 mm and 2.6 mm over the stack; 13 of the misses follow from those two nets. The rest are
   u_egress.record_mode[2] to the readout address registers rd_row and rd_macro (-0.780 ns) and
   u_bch_frame_search.count_codeword[0] to root_counts (-0.653 ns), where the round's own timing
-  had read -0.475 ns. The flow neither extracts nor repairs after the last round's route; a third
-  round on the second's extraction has not yet been run through sign-off.
+  had read -0.475 ns. Run 55's flow neither extracted nor repaired after the second round's
+  route. The flow now runs a third round (commit 7927183): run by hand on run 55's second round
+  (run 56, a probe), it read -1.538 ns at ss (TNS -14.59 ns) on its own extraction, with the router
+  at 829 violations (runs/r56_third_eco_round.rst). decode_sum[6]'s D net was routed the same long
+  way again, and the finish, B0 and the sign-offs have not run on the third round.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
   them are full, and the detailed router, which keeps to the guides, leaves its violations there.
   The nets cross because their pins stand on both sides of a macro: the placer counts bounding
