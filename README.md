@@ -44,9 +44,8 @@ sign-offs at commit de80587, whose flow files are 20919ea's; no input of an earl
 between them. Both sign-offs end
 SIGNOFF FAIL.
 
-A0's sign-off passed 20 checks, among them rtl 6 of 6 and crossings 6 of 6, which failed in run 52
-on a merged AXI reset stage, and it meets hold at every corner (+0.037 ns at tt) and the clock
-tree's port skew (0.496 ns against 0.5 at ss). It misses setup by 15.507 ns at ss on 56 endpoints
+A0's sign-off passed 20 checks, among them rtl 6 of 6 and crossings 6 of 6, and it meets hold at
+every corner (+0.037 ns at tt) and the clock tree's port skew (0.496 ns against 0.5 at ss). It misses setup by 15.507 ns at ss on 56 endpoints
 (43.86 ns in all) and by 2.391 ns at tt on one. The worst endpoint, u_frame_buffer.decode_sum[6],
 was upsized by the second ECO round's repair, and that round's route then took its D net, two pins
 65 um apart, 2,843 um over frame-buffer macro 3 and back, and the register's scan-input net 2,975
