@@ -1,7 +1,9 @@
 // GFEC readout correction from the list RAM, and the GFEC client port of the list RAM.
-// Every codeword keeps a queue of up to four (position, value) entries: the rest of the row in
+// Every codeword keeps a queue of up to six (position, value) entries: the rest of the row in
 // readout followed by the first entries of the next row, so a row change looks like any other
-// word boundary. List words are fetched in a fixed slot every 8 cycles per codeword (two
+// word boundary. A codeword asks for a list word while at most four entries are queued, or five
+// when the word holds a single entry, so a queue keeps room for the next row's first word ahead of
+// the row's last visits whatever its count and slot phase. List words are fetched in a fixed slot every 8 cycles per codeword (two
 // codewords a cycle, one on each read port), which keeps up with the worst burst of one entry a
 // codeword every 4 cycles. Locator writes take port A when the fetch leaves it free.
 module fecrx_rs_corrector #(
@@ -115,7 +117,7 @@ module fecrx_rs_corrector #(
   logic [1:0] reading_bank;
 
   // per codeword state
-  logic [15:0] queue_entry [16][4];
+  logic [15:0] queue_entry [16][6];
   logic [2:0]  queue_count [16];
   logic        read_active [16];
   logic        read_correctable [16];
@@ -132,7 +134,7 @@ module fecrx_rs_corrector #(
   logic        epoch [16];
   logic        head_matches [16];
 
-  logic [15:0] queue_entry_d [16][4];
+  logic [15:0] queue_entry_d [16][6];
   logic [2:0]  queue_count_d [16];
   logic        read_active_d [16];
   logic        read_correctable_d [16];
@@ -287,7 +289,9 @@ module fecrx_rs_corrector #(
   // fetch slots: codewords 2s and 2s+1 in slot s; the even one takes port B first
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      want_entry[q] = (fetch_left[q] != 3'd0) && (queue_count[q] <= 3'd2);
+      want_entry[q] = (fetch_left[q] != 3'd0)
+                      && ((queue_count[q] <= 3'd4)
+                          || (queue_count[q] == 3'd5 && fetch_odd[q] && fetch_left[q] == 3'd1));
       want_status[q] = !want_entry[q] && target_valid && (next_state[q] == NEXT_EMPTY);
     end
     codeword_even = {slot, 1'b0};
@@ -504,11 +508,11 @@ module fecrx_rs_corrector #(
       // Landed entries go behind the kept ones. The slot compares are made for both outcomes of
       // the pop, which then only selects between them.
       if (pop) begin
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 5; i++) begin
           queue_entry_d[q][i] = queue_entry[q][i + 1];
         end
       end
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 6; i++) begin
         logic first_here;
         logic second_here;
         first_here = entry_accept && (pop ? 3'(i + 1) == queue_count[q] : 3'(i) == queue_count[q]);

@@ -3,7 +3,7 @@ package fecrx_tb_schedule;
 
   import fecrx_tb_codes::*;
 
-  localparam int MAX_CYCLES   = 65536;
+  localparam int MAX_CYCLES   = 131072;
   localparam int MAX_FRAMES   = 32;
   localparam int MAX_OPS      = 320;
   localparam int MAX_EVENTS   = 40;
@@ -1144,8 +1144,47 @@ package fecrx_tb_schedule;
       cut_then_whole(3067, 0, 1);
       cut_then_whole(2044, 30, 1);
       cut_then_whole(3067, 5, 1);
+
+      // row changes: a line burst over the last 20 words of row 0 and the first 4 of row 1
+      // (5 errors at degrees 4 to 0, then 1 at degree 254), and one of 36 words over the same change
+      cursor += 1;
+      new_frame(GFEC);
+      rs_burst(0, ROW_WORDS - 20, 20);
+      rs_burst(1, 0, 4);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      new_frame(GFEC);
+      rs_burst(0, ROW_WORDS - 16, 16);
+      rs_burst(1, 0, 20);
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+      // every row change of a frame and into the next frame, at each start cycle modulo 8 (frames
+      // 4 and 5 back to back): each codeword has errors at its row's last degrees and at the next
+      // row's first degrees
+      for (int j = 0; j < 9; j++) begin
+        new_frame(GFEC);
+        row_change_errors(j);
+        f = add_frame(GFEC, BREAK_NONE, 0, j == 4 ? 0 : 1, 0);
+      end
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
+    endfunction
+
+    // Errors at the first and last degrees of every codeword of a frame. Codeword q of row r has
+    // k errors at degrees k - 1 to 0 and 7 - k at degrees 254 down, 8 in all for codeword 15; k
+    // runs through 1 to 7 with q, r and the frame, so that each row change pairs the last degrees
+    // of one row with the first degrees of the next in many counts.
+    static function void row_change_errors(input int j);
+      int k;
+      int total;
+      for (int row = 0; row < 4; row++) begin
+        for (int codeword = 0; codeword < 16; codeword++) begin
+          k = 1 + (codeword + 3 * row + 5 * j) % 7;
+          total = codeword == 15 ? 8 : 7;
+          for (int d = 0; d < k; d++)
+            codec::rs_xor(row, codeword, d, 1 + codec::random_below(255));
+          for (int d = 0; d < total - k; d++)
+            codec::rs_xor(row, codeword, 254 - d, 1 + codec::random_below(255));
+        end
+      end
     endfunction
 
     // one error in each part of the FEC area of every row, on lanes of their own
