@@ -40,7 +40,7 @@ $(BUILD)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: release b0-sources b0 handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
+.PHONY: release b0-sources b0 gfec-row-sweep handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
         scan-check scan-check-cases base-layer-check base-layer-cases b0-hold-cases abstract-cases synth scan floorplan pdn global place cts grt route \
         final views eco ci-flow ci-checks \
         check-floorplan-cases timing-reports image signoff clean
@@ -340,8 +340,18 @@ b0-hold-cases:
 	    echo "FAIL: the splice took a net with vias and no wires"; exit 1; fi
 	@grep -q "vias but no wires" build/b0_hold/bare.out && echo "PASS: the splice stopped on the net with vias and no wires"
 
-# Continuous integration: model tests, the bench with coverage and mutants, and the flow through
-# global placement with its checks.
+# Row-change sweep of the GFEC readout (scripts/gfec_row_sweep.sh): the top-level bench's
+# gfec_row_sweep test at all 144 seeds, on the A0 and the B0 RTL at LOCATORS 6 and 8, each with its
+# own Verilator build in build/gfec_sweep. SWEEP_JOBS runs that many seeds at once.
+SWEEP_JOBS ?= $(shell nproc)
+gfec-row-sweep: b0-sources
+	scripts/gfec_row_sweep.sh . 6 build/gfec_sweep/a0_6 $(SWEEP_JOBS)
+	scripts/gfec_row_sweep.sh . 8 build/gfec_sweep/a0_8 $(SWEEP_JOBS)
+	scripts/gfec_row_sweep.sh $(B0) 6 build/gfec_sweep/b0_6 $(SWEEP_JOBS)
+	scripts/gfec_row_sweep.sh $(B0) 8 build/gfec_sweep/b0_8 $(SWEEP_JOBS)
+
+# Continuous integration: model tests, the bench with coverage and mutants, the flow through
+# global placement with its checks, the checks' cases and the GFEC row-change sweep.
 ci:
 	@mkdir -p $(BUILD)
 	python3 -m pytest -q -p no:cacheprovider tests/model
@@ -352,6 +362,7 @@ ci:
 	$(MAKE) base-layer-cases
 	$(MAKE) b0-hold-cases
 	$(MAKE) abstract-cases
+	$(MAKE) gfec-row-sweep
 
 # The whole sign-off from a clean build, then the project's own checks: floorplan and spare grid,
 # four-state simulation, scan shift through every chain, and the clock report of the final tree;

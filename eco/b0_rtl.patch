@@ -67,10 +67,10 @@ index ef540b4..3697457 100644
        case (s_axi_araddr[7:2])
          VERSION_WORD: read_value = VERSION;
 diff --git a/rtl/fecrx_rs_corrector.sv b/rtl/fecrx_rs_corrector.sv
-index fc36b86..2ca652d 100644
+index 40e7a40..86e91ba 100644
 --- a/rtl/fecrx_rs_corrector.sv
 +++ b/rtl/fecrx_rs_corrector.sv
-@@ -772,6 +772,11 @@ module fecrx_rs_corrector #(
+@@ -776,6 +776,11 @@ module fecrx_rs_corrector #(
          codeword_correction_enable[q] = read_correctable[q];
          codeword_solved_count[q] = read_count[q];
        end

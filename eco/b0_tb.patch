@@ -35,7 +35,7 @@ index 21075d5..abb148b 100644
    // Class methods are not inlined at every call, which keeps the build small. Function
    // results are taken into a local before they are XORed into an accumulator, because
 diff --git a/tb/fecrx_tb_schedule.sv b/tb/fecrx_tb_schedule.sv
-index 5205571..309e642 100644
+index e120819..89dbc33 100644
 --- a/tb/fecrx_tb_schedule.sv
 +++ b/tb/fecrx_tb_schedule.sv
 @@ -131,7 +131,7 @@ package fecrx_tb_schedule;
@@ -96,7 +96,7 @@ index 5205571..309e642 100644
            if (data[b])
              status_clear[b] = t;
      endfunction
-@@ -1739,6 +1747,143 @@ package fecrx_tb_schedule;
+@@ -1820,6 +1828,143 @@ package fecrx_tb_schedule;
        read_expect(t + 6, REG_FRAMES_DELIVERED, 32'h3, 32'hFFFF);
      endfunction
  
@@ -240,7 +240,7 @@ index 5205571..309e642 100644
      // Whole frames around frames cut early. A cut frame takes a tag and, once its first row is
      // complete, a GFEC list bank, but never reaches readout.
      static function void build_cut_frames();
-@@ -1872,6 +2017,8 @@ package fecrx_tb_schedule;
+@@ -1954,6 +2099,8 @@ package fecrx_tb_schedule;
          "resets": build_resets();
          "axi": build_axi();
          "cut_frames": build_cut_frames();

@@ -1145,6 +1145,17 @@ package fecrx_tb_schedule;
       cut_then_whole(2044, 30, 1);
       cut_then_whole(3067, 5, 1);
 
+      // bursts at word 406 of rows 0 and 2, whose readout fetches hold list port A while locator
+      // 5 writes the lists of rows 1 and 3 (4 errors in every codeword), so that its writes wait
+      new_frame(GFEC);
+      rs_burst(0, 406, 32);
+      rs_burst(2, 406, 32);
+      for (int codeword = 0; codeword < 16; codeword++) begin
+        rs_errors(1, codeword, 4);
+        rs_errors(3, codeword, 4);
+      end
+      f = add_frame(GFEC, BREAK_NONE, 0, 0, 0);
+
       // row changes: a line burst over the last 20 words of row 0 and the first 4 of row 1
       // (5 errors at degrees 4 to 0, then 1 at degree 254), and one of 36 words over the same change
       cursor += 1;
@@ -1163,6 +1174,37 @@ package fecrx_tb_schedule;
         new_frame(GFEC);
         row_change_errors(j);
         f = add_frame(GFEC, BREAK_NONE, 0, j == 4 ? 0 : 1, 0);
+      end
+      for (int i = 0; i < frame_count; i++)
+        frame_checks(i);
+    endfunction
+
+    // Row-change sweep, one slice a seed (0 to 143; not a run of the bench's list, see the
+    // README): seed = 16 m + 2 (k - 1) + role. Every codeword of the rows that end a tested row
+    // change has k errors at degrees k - 1 to 0, and every codeword of the rows that start one has
+    // m errors at degrees 254 down. Role 0 tests the changes from row 0 to 1 and from 2 to 3, role 1
+    // those from 1 to 2 and from row 3 into the next frame's row 0. Sixteen frames: each start
+    // cycle modulo 8 twice, the first of each pair back to back with the second.
+    static function void build_gfec_row_sweep(input int seed);
+      int f;
+      int role;
+      int k;
+      int m;
+      role = seed % 2;
+      k = 1 + (seed / 2) % 8;
+      m = seed / 16;
+      write(20, REG_IRQ_ENABLE, 32'hF);
+      for (int j = 0; j < 16; j++) begin
+        new_frame(GFEC);
+        for (int row = 0; row < 4; row++)
+          for (int codeword = 0; codeword < 16; codeword++)
+            if ((row % 2) == role)
+              for (int d = 0; d < k; d++)
+                codec::rs_xor(row, codeword, d, 1 + codec::random_below(255));
+            else
+              for (int d = 0; d < m; d++)
+                codec::rs_xor(row, codeword, 254 - d, 1 + codec::random_below(255));
+        f = add_frame(GFEC, BREAK_NONE, 0, j % 2, 0);
       end
       for (int i = 0; i < frame_count; i++)
         frame_checks(i);
@@ -1902,6 +1944,7 @@ package fecrx_tb_schedule;
         "gfec_random": build_gfec_random();
         "efec_random": build_efec_random();
         "gfec_burst": build_gfec_burst();
+        "gfec_row_sweep": build_gfec_row_sweep(seed);
         "efec_lanes": build_efec_lanes();
         "efec_clean": build_efec_clean();
         "efec_weight4": build_efec_weight4();
