@@ -18,8 +18,10 @@ R1       serious   EFEC, GFEC, EFEC: stage-one terms of an         Read-and-clea
                    flip good bits of the next EFEC frame           stretch and when a frame is cut after row 0
 R2       serious   SRAM edges and the list RAM had no room for     A channel on every macro edge (60 um inner,       CI floorplan check (channel widths);
                    their pins                                      40 um outer), list RAM band 480 um                global route of run 25 overflows by 7,746 tracks, most over the list RAM (open)
-R3       moderate  GFEC list heads fall behind in a 16 x 8 burst   Two list words ahead per codeword, both ports     gfec_burst
-                   and at a row change                             in a burst, next row fetched before readout
+R3       moderate  GFEC list heads fall behind in a 16 x 8 burst   Six entries queued per codeword, a word asked     gfec_burst (its row-change frames);
+                   and at a row change                             for at four queued (five for a one-entry word),   the row-change sweep (make gfec-row-sweep)
+                                                                   both ports in a burst, next row fetched before
+                                                                   readout
 R4       moderate  Stage one writes back bits of a four-error      Roots held until the row is searched; only        efec_lanes
                    lane before it proves uncorrectable             lanes with root count = degree released
 R5       moderate  Stage-two parity arrives before its codeword    Syndromes weighted by degree                      model tests, efec_clean

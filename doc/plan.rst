@@ -254,8 +254,12 @@ corrections in one word never undo each other (second review case 1).
 In GFEC a codeword's eight (position, value) entries go two to a word beside a status word, so a
 row needs at most 85 words and three rows fit. The worst case is a burst that gives all 16
 codewords of a row eight corrections in 32 consecutive words, which needs four entries a cycle,
-so the readout reads both ports during a burst and keeps two list words ahead of each codeword
-(review finding R3).
+so the readout reads both ports during a burst. Each codeword gets one list-read slot every 8
+cycles and queues up to six entries: it asks for a list word while at most four entries are
+queued, or five when the word holds a single entry, and for the next row's first word once every
+word of the row in readout has landed. A row's last words and the next row's first word are then
+queued before the row's last visits, so the next row's first entries are in place for its first
+visit at every row change (review finding R3).
 
 Clocks, resets and modes
 ------------------------

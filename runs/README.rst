@@ -120,4 +120,7 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 56     7927183   third ECO round on run 55's   -1.538     -14.59     +0.050     --         829       --          r56_third_eco_round.rst
                  second, by hand (probe;
                  extraction, gfec mode)
+57     a4e8c85   bench, coverage, mutants;     --        --         --         --         --        --          r57_row_change_sweep.rst
+                 GFEC row-change sweep (A0,
+                 B0, LOCATORS 6 and 8)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

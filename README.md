@@ -25,16 +25,24 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 Neither stepping is signed off. The RTL is frozen at commit 56fc205 (plan, RTL freeze): from
 there on, an RTL change names the report, review finding or failing test that calls for it.
 
-The RTL was repaired for five faults found in simulation, each with a bench case that fails before
+The RTL was repaired for six faults found in simulation, each with a bench case that fails before
 the repair and passes after it, on A0 and on B0: a core reset of one or two cycles counted phantom
 frame events, an AXI reset pulse that no axi_clk edge saw left CONTROL.MODE set, a GFEC frame cut
 during the first words of a row's readout left a codeword of the next frame uncorrected, one cut
-while its uncorrectable codewords were reported added one to the next frame's UNCORRECTABLE, and a
-lone EFEC stage-one correction in bit lane 30 or 31 of row 3 was counted in the next frame. The
+while its uncorrectable codewords were reported added one to the next frame's UNCORRECTABLE, a
+lone EFEC stage-one correction in bit lane 30 or 31 of row 3 was counted in the next frame, and,
+last (commit 08eb147), a GFEC codeword with 5 or 7 errors at a row's last degrees and any at the
+next row's first degrees left that next row uncorrected and uncounted, at every row change and
+for the codewords whose list-read slot fell late against it. The
 spare groups reach the rows of the SRAM stack's channels (268 groups), and the abstract LEF leaves
 the keep-out open below met5.
 
-Run 55 is the layout of that RTL (commit b005d7a) and the figure of record: A0 from synthesis to
+The last repair (the GFEC list queue of six entries, commit 08eb147) has not yet been laid out.
+Its layout, run 58, started from synthesis at commit 08eb147 and had not reached GDS when this
+README was written; until it has, with B0 and both sign-offs, neither stepping's layout holds the
+repaired RTL, and the figures below are those of run 55, the layout of the RTL before it.
+
+Run 55 is the layout of the RTL before that repair (commit b005d7a) and the figure of record: A0 from synthesis to
 GDS, B0 on A0's final database, the hand-off views of both with their abstracts checked against the
 keep-out, the base-layer comparison, and both sign-off runs with --record (runs/r55_layout.rst).
 Its stages through global routing were made at commit afc35e0 (ten congestion iterations), the
@@ -105,12 +113,12 @@ exceptions, taps) in CI.
 | Path | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file; fecrx.sv is the top |
-| tb/ | top-level testbench (twelve runs) and simulation models of the two SRAMs |
+| tb/ | top-level testbench (twelve runs, and the row-change sweep's test) and simulation models of the two SRAMs |
 | model/ | Python reference model of both modes |
-| tests/ | model tests, unit benches, the four-state and scan shift benches, and the checks' bad cases |
+| tests/ | model tests, unit benches, the four-state and scan shift benches, models of the kit cells that the RTL names for the row-change sweep, and the checks' bad cases |
 | constraints/ | SDC for the functional modes and scan shift |
 | flow/ | Yosys and OpenROAD scripts, one file a stage, driven by the Makefile |
-| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, the DEF hold and splice of the B0 route, and a report of routed nets that detour (net_detours.py) |
+| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, the DEF hold and splice of the B0 route, a report of routed nets that detour (net_detours.py), and the GFEC row-change sweep (gfec_row_sweep.sh) |
 | eco/ | the B0 stepping's changes to the RTL and testbench, as patches to a copy |
 | signoff/ | sign-off configurations of A0 and B0 and the specification's limits |
 | doc/ | specification (plan), interface, integration notes, design review |
@@ -132,10 +140,22 @@ script and its bad cases, `signoff run --early` on the placed database, the four
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
 base-layer comparison's cases, the cases of the B0 routing script's splice (`make
 b0-hold-cases`: it must stop on a routed net that has vias but no wires) and those of the
-abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail).
+abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail). Last
+it runs the GFEC row-change sweep (`make gfec-row-sweep`, below).
 The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
 than failed, and fails on such a row under which nothing misses. CI passed in 52 minutes on a
 clean clone of commit de80587.
+
+`make gfec-row-sweep` builds the top-level bench with Verilator outside the sign-off, on the A0 RTL
+and on the B0 RTL (build/b0), each at LOCATORS 6 and 8 (a copy of the RTL with the parameter's
+default changed, since the sign-off's bench may not override it), and runs the bench's
+gfec_row_sweep test, which is not one of the twelve runs that design.json lists, at its 144 seeds
+(scripts/gfec_row_sweep.sh). A seed gives every codeword k errors at a row's last degrees (1 to
+8) and m at the next row's first degrees (0 to 8), at each row change within a frame and from row
+3 into the next frame's row 0, in sixteen frames at every start cycle modulo 8. The script fails
+unless every seed ends with BENCH PASS. On the RTL before commit 08eb147 it failed 32 of the 144
+seeds at LOCATORS 6, every one with k of 5 or 7 and m of 1 or more (run 57,
+runs/r57_row_change_sweep.rst); at commit a4e8c85 all four passed 144 of 144.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
@@ -202,7 +222,13 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   route. The flow now runs a third round (commit 7927183): run by hand on run 55's second round
   (run 56, a probe), it read -1.538 ns at ss (TNS -14.59 ns) on its own extraction, with the router
   at 829 violations (runs/r56_third_eco_round.rst). decode_sum[6]'s D net was routed the same long
-  way again, and the finish, B0 and the sign-offs have not run on the third round.
+  way again, and the finish, B0 and the sign-offs have not run on the third round. The long way is
+  the incremental global router's: in run 56's eco3_repaired.odb, before any detailed routing, the
+  net's 173 guide boxes (122 on met1, 44 on met2) already run south down the stack's west edge,
+  east along the row channel between macros 0 and 3, north up the column channel between macros 3
+  and 4 and west along the channel between macros 3 and 6 to the register, whose pins are 60 um
+  from the driver's; the detailed router follows them. Why the router found no way through the
+  channel's west mouth has not been traced further.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
   them are full, and the detailed router, which keeps to the guides, leaves its violations there.
   The nets cross because their pins stand on both sides of a macro: the placer counts bounding
@@ -245,4 +271,8 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   only a row takeover with leftover fetches could fetch on an even count, and since the corrector
   drops a partly taken-over row on a cut no leftovers remain. A probe on the bench's twelve runs and
   33 extra cut-frame runs found no such fetch; the argument rests on that reading and those runs,
-  not on a proof.
+  not on a proof. The reading and the probe were of the RTL before the six-entry queue (commit
+  08eb147), which leaves the slot period and the fetch latency as they were; they have not been
+  repeated on it. The queue's change had also let a fourth control mutant survive (locator 5's
+  write address moving while its write waits); gfec_burst gained a frame that catches it
+  (runs/r57_row_change_sweep.rst).
