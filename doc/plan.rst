@@ -428,7 +428,9 @@ same mean insertion delay. The flow builds them in five steps:
    up to 2.9 ns late). In three rounds of incremental routing the flow shortens delay chains
    ahead of late branches, feeds a branch that is still late from an earlier net of its own
    chain through a clock buffer, and adds delay cells to early branches, free leaves first and
-   then gates (runs/r36_clock_on_guides.rst). It corrects the arrivals but not the slew of a
+   then gates (runs/r36_clock_on_guides.rst). A branch is fed from a net whose estimated arrival
+   is at most 0.5 ns before its target, and a step that raises the total lateness, or the
+   largest offset by more than 0.5 ns, is undone. It corrects the arrivals but not the slew of a
    detoured net, and on guides with twice run 34's overflow (run 36) it did not converge.
 
 Branches are balanced on the slow corner's arrivals. The coarse delay cell, clkdlybuf4s50, and

@@ -15,7 +15,12 @@
 # - A branch still late is fed from further up its own chain of tree nets: a clock buffer beside
 #   the chosen pin of an earlier net drives the branch's input (the gate's CLK, or the leaf
 #   buffer's input), so the earlier net takes only one small input load. The pin is the one whose
-#   arrival, plus the buffer and the new wire, comes nearest below the branch's target.
+#   arrival, plus the buffer and the new wire, comes nearest below the branch's target, and at
+#   most 0.5 ns below it. Without that floor, run 58's first leaf step tapped three leaves (17
+#   registers) on the clock input buffer's net ahead of the root's delay chain, where the nearer
+#   nets had their four taps already, and they arrived 4.6 to 4.8 ns early; estimates ran 0.26 to
+#   1.70 ns short of the taps' arrivals, so a pin estimated 0.5 ns early still lands near the
+#   target.
 # - A branch that is early gets delay cells at its input, coarse then fine.
 # - A tree net takes at most four taps a round, so that their loads do not slow the net that they
 #   were chosen from.
@@ -28,7 +33,10 @@
 # branches of registers times the part of the offset beyond the tolerance. On run 36's guides
 # (5,986 tracks of overflow) the rounds diverged (setup -7.975 to -7.633 ns, hold -5.110 ns); a step
 # that raises the spread is undone (its inputs back on their nets, its cells removed) and the
-# balancing stops there.
+# balancing stops there. A step that raises the largest offset by more than 0.5 ns is undone too,
+# whatever the spread: run 58's first leaf step lowered the spread from 3,258 to 2,793
+# register-ns but took the largest offset from 1.296 to 4.780 ns, and the stage then timed at
+# -4.518 ns of setup and -4.675 ns of hold.
 
 proc rb_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -277,7 +285,7 @@ proc rb_advance {input late tap_cell tap_ns wire_ns_per_um max_distance_um count
                 continue
             }
             set estimate [expr {[rb_arrival $iterm] + $tap_ns + $wire_ns_per_um * $distance}]
-            if {$estimate <= $wanted + 0.05 && $estimate > $best_estimate} {
+            if {$estimate <= $wanted + 0.05 && $estimate >= $wanted - 0.5 && $estimate > $best_estimate} {
                 set best [list $iterm $x $y $net]
                 set best_estimate $estimate
             }
@@ -371,7 +379,7 @@ proc rb_summary {label tolerance} {
     }
     puts [format "Clock at global route, %s: free core_clk registers' mean %.3f ns; %d of %d branches late by more than %.2f ns (%d registers), %d early; largest offset %.3f ns; spread %.1f register-ns" \
         $label $target $late [dict size $branches] $tolerance $late_registers $early $worst $spread]
-    return [list $branches $target $spread]
+    return [list $branches $target $spread $worst]
 }
 
 # Every placed cell but the new ones, and those resized in this step (rb_free), is held while the
@@ -484,8 +492,9 @@ proc rebalance_clock_at_global_route {tolerance rounds max_distance_um} {
     set ::rb_predictions {}
     array set counters {taps 0 untapped 0 bypassed 0 removed 0 delays 0}
     estimate_parasitics -global_routing
-    lassign [rb_summary "before" $tolerance] branches target spread
+    lassign [rb_summary "before" $tolerance] branches target spread worst
     set initial_spread $spread
+    set initial_worst $worst
     set ::rb_log {}
     set ::rb_orphans {}
     set undone 0
@@ -510,15 +519,15 @@ proc rebalance_clock_at_global_route {tolerance rounds max_distance_um} {
                 }
             }
             rb_route_round
-            set last [list $branches $target $spread]
-            lassign [rb_summary "round $round, ${kind}s" $tolerance] branches target spread
-            if {$spread > [lindex $last 2]} {
+            set last [list $branches $target $spread $worst]
+            lassign [rb_summary "round $round, ${kind}s" $tolerance] branches target spread worst
+            if {$spread > [lindex $last 2] || $worst > [lindex $last 3] + 0.5} {
                 global_route -start_incremental -allow_congestion
                 set moved [rb_undo_step]
                 rb_route_round
-                puts [format "Clock at global route: round %d's %s step raised the spread from %.1f to %.1f register-ns; undone (%d inputs moved back), balancing stopped" \
-                    $round $kind [lindex $last 2] $spread $moved]
-                lassign [rb_summary "after undoing round $round, ${kind}s" $tolerance] branches target spread
+                puts [format "Clock at global route: round %d's %s step took the spread from %.1f to %.1f register-ns and the largest offset from %.3f to %.3f ns; undone (%d inputs moved back), balancing stopped" \
+                    $round $kind [lindex $last 2] $spread [lindex $last 3] $worst $moved]
+                lassign [rb_summary "after undoing round $round, ${kind}s" $tolerance] branches target spread worst
                 set undone 1
                 break
             }
@@ -532,8 +541,8 @@ proc rebalance_clock_at_global_route {tolerance rounds max_distance_um} {
     puts [format "Clock at global route: %d taps, %d late branches without an earlier pin, %d delay chains shortened, %d cells removed, %d delay cells added%s" \
         $counters(taps) $counters(untapped) $counters(bypassed) $counters(removed) $counters(delays) \
         [expr {$undone ? " (the undone step's edits counted too)" : ""}]]
-    lassign [rb_summary "at the end" $tolerance] branches target spread
-    return [list $initial_spread $spread]
+    lassign [rb_summary "at the end" $tolerance] branches target spread worst
+    return [list $initial_spread $spread $initial_worst $worst]
 }
 
 # Hold buffers that the balanced tree no longer needs

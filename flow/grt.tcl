@@ -35,7 +35,7 @@ report_timing_summary slow
 # Clock drivers whose loads see more than 0.25 ns at ss on the guides go up a size first (two
 # steps), so that the balancing measures the faster branches.
 rb_upsize_slow_clock_drivers 0.25 2
-lassign [rebalance_clock_at_global_route 0.15 3 1200] spread_before spread_after
+lassign [rebalance_clock_at_global_route 0.15 3 1200] spread_before spread_after worst_before worst_after
 # The clock report after balancing runs in a session of its own (make clock-report STAGE=grt): in
 # this session, after the balancing's edits, it stopped with STA-2201 on run 34's guides.
 save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
@@ -67,10 +67,12 @@ stage_done grt
 # nets had changed), and setup at -7.582 ns against -7.031. A balancing that ends with a larger
 # spread than it started with is not kept: make then takes grt_first.odb, the global route before
 # the upsizing and the balancing, as the stage's database (grt.odb of the balancing is kept as
-# grt_balanced.odb).
-if {$spread_after >= $spread_before} {
-    puts [format "Clock balancing not kept: spread %.1f register-ns at the end against %.1f before" $spread_after $spread_before]
+# grt_balanced.odb). So is one whose largest offset ends more than 0.5 ns above where it started.
+if {$spread_after >= $spread_before || $worst_after > $worst_before + 0.5} {
+    puts [format "Clock balancing not kept: spread %.1f register-ns and largest offset %.3f ns at the end against %.1f and %.3f before" \
+        $spread_after $worst_after $spread_before $worst_before]
     set marker [open $build/grt_unbalanced.txt w]
-    puts $marker [format "spread %.1f register-ns after the balancing, %.1f before" $spread_after $spread_before]
+    puts $marker [format "spread %.1f register-ns and largest offset %.3f ns after the balancing, %.1f and %.3f before" \
+        $spread_after $worst_after $spread_before $worst_before]
     close $marker
 }
