@@ -45,12 +45,16 @@ if {[file exists $access_file]} {
     close $handle
 }
 
-# The router also works every violation that the route stage left, so its passes are capped at
-# ten, as there, or at FECRX_ROUTE_ITERATIONS. In run 55's first round the late passes worked the
-# clusters round the list RAM on about two threads: passes 9 and 10 took 16 and 17 minutes and
-# removed 47 and 78 of about 1,150 violations, so twenty passes would not end within a working
-# session. Access vias stand inside their pins' li1, as in the route stage.
-set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS) : 10}]
+# The router also works every violation that the route stage left, so its passes are capped: at
+# five in the first two rounds and at ten in the third, or at FECRX_ROUTE_ITERATIONS. In run 55's
+# first round the late passes worked the clusters round the list RAM on about two threads: passes
+# 9 and 10 took 16 and 17 minutes and removed 47 and 78 of about 1,150 violations. In run 56's
+# third round passes 6 to 10 took 43 of the route's 75 minutes and took the count from 855 to 829.
+# The new nets are routed in the first passes, and each later round works the leftover violations
+# again, so the first two rounds stop at five. Access vias stand inside their pins' li1, as in the
+# route stage.
+set route_iterations [expr {[info exists ::env(FECRX_ROUTE_ITERATIONS)] ? $::env(FECRX_ROUTE_ITERATIONS)
+                            : ($to eq "eco3" ? 10 : 5)}]
 set route_arguments [list -output_drc $build/${to}_drc.rpt -verbose 1 -droute_end_iter $route_iterations \
     -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1]
 

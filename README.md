@@ -37,10 +37,13 @@ for the codewords whose list-read slot fell late against it. The
 spare groups reach the rows of the SRAM stack's channels (268 groups), and the abstract LEF leaves
 the keep-out open below met5.
 
-The last repair (the GFEC list queue of six entries, commit 08eb147) has not yet been laid out.
-Its layout, run 58, started from synthesis at commit 08eb147 and had not reached GDS when this
-README was written; until it has, with B0 and both sign-offs, neither stepping's layout holds the
-repaired RTL, and the figures below are those of run 55, the layout of the RTL before it.
+The last repair (the GFEC list queue of six entries, commit 08eb147) has not yet been laid out
+to GDS. Its layout, run 58, ran from synthesis to the clock tree at commit 08eb147, and from global
+routing on at commit d342a3b, whose clock balancing no longer taps a branch far ahead of its
+target (the first global route of run 58 had left three leaves 4.7 ns early). It had not reached
+GDS when this README was written; until it has, with B0 and both sign-offs, neither stepping's
+layout holds the repaired RTL, and the figures below are those of run 55, the layout of the RTL
+before it.
 
 Run 55 is the layout of the RTL before that repair (commit b005d7a) and the figure of record: A0 from synthesis to
 GDS, B0 on A0's final database, the hand-off views of both with their abstracts checked against the
@@ -144,7 +147,8 @@ abstract's check (`make abstract-cases`: an obstruction and a pin inside the kee
 it runs the GFEC row-change sweep (`make gfec-row-sweep`, below).
 The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
 than failed, and fails on such a row under which nothing misses. CI passed in 52 minutes on a
-clean clone of commit de80587.
+clean clone of commit de80587. With the sweep, `make ci` passed on a clean clone of commit b20f93c
+in 94 minutes, at three OpenROAD threads and three sweep jobs beside a layout run.
 
 `make gfec-row-sweep` builds the top-level bench with Verilator outside the sign-off, on the A0 RTL
 and on the B0 RTL (build/b0), each at LOCATORS 6 and 8 (a copy of the RTL with the parameter's
@@ -174,8 +178,8 @@ and redone only when its inputs change. The ECO runs three rounds, each on an ex
 database that the round before wrote. Each round repairs in one session (flow/eco.tcl) and
 routes in another (flow/eco_route.tcl); when the router stops on a pin without an access point, that
 session destroys the cell's wires, writes the database and ends with code 3, and make starts a
-fresh one, six sessions at most. Each round's detailed route stops after ten passes, as the route
-stage's does.
+fresh one, six sessions at most. The first two rounds' detailed routes stop after five passes and
+the third round's after ten, as the route stage's does (from commit COMMIT_ECO5).
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database, timing it on the stage's own extraction where the ECO wrote one
 (`HEATMAP="Placement Density"` adds that heat map to the picture).
