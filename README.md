@@ -179,7 +179,7 @@ database that the round before wrote. Each round repairs in one session (flow/ec
 routes in another (flow/eco_route.tcl); when the router stops on a pin without an access point, that
 session destroys the cell's wires, writes the database and ends with code 3, and make starts a
 fresh one, six sessions at most. The first two rounds' detailed routes stop after five passes and
-the third round's after ten, as the route stage's does (from commit COMMIT_ECO5).
+the third round's after ten, as the route stage's does (from commit 77d2adc).
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database, timing it on the stage's own extraction where the ECO wrote one
 (`HEATMAP="Placement Density"` adds that heat map to the picture).
