@@ -231,8 +231,14 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   net's 173 guide boxes (122 on met1, 44 on met2) already run south down the stack's west edge,
   east along the row channel between macros 0 and 3, north up the column channel between macros 3
   and 4 and west along the channel between macros 3 and 6 to the register, whose pins are 60 um
-  from the driver's; the detailed router follows them. Why the router found no way through the
-  channel's west mouth has not been traced further.
+  from the driver's; the detailed router follows them. A repeat of run 56's repair session on the same
+  database (at two threads; it gave _004793_ the same 173 guide boxes) listed nine of the 111 nets
+  it routed again whose guide boxes add up to more than 300 um beyond their pins' half perimeter.
+  Eight of them (the register's two nets, three write-back address bits, a scan-enable leaf, a
+  reset leaf and net4145) have their pins within 200 um west of the west mouth of the row channel
+  between macros 3 and 6, and one at that channel's east end. Run 58's global
+  route shows its densest spot there too (runs/r58_congestion.png). Why the router found no way
+  through that mouth, and what would free it, has not been traced further.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
   them are full, and the detailed router, which keeps to the guides, leaves its violations there.
   The nets cross because their pins stand on both sides of a macro: the placer counts bounding
