@@ -123,4 +123,9 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
 57     a4e8c85   bench, coverage, mutants;     --        --         --         --         --        --          r57_row_change_sweep.rst
                  GFEC row-change sweep (A0,
                  B0, LOCATORS 6 and 8)
+58     d342a3b   detailed route (six-entry     -1.102     -116.3     -0.806     3,340      1,164     --          r58_row_change_layout.rst
+                 list queue, 08eb147; clock
+                 balancing floor; slack on
+                 the global route's guides,
+                 hold at ss; ECO not reached)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

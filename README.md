@@ -40,10 +40,12 @@ the keep-out open below met5.
 The last repair (the GFEC list queue of six entries, commit 08eb147) has not yet been laid out
 to GDS. Its layout, run 58, ran from synthesis to the clock tree at commit 08eb147, and from global
 routing on at commit d342a3b, whose clock balancing no longer taps a branch far ahead of its
-target (the first global route of run 58 had left three leaves 4.7 ns early). It had not reached
-GDS when this README was written; until it has, with B0 and both sign-offs, neither stepping's
-layout holds the repaired RTL, and the figures below are those of run 55, the layout of the RTL
-before it.
+target (the first global route of run 58 had left three leaves 4.7 ns early). Its detailed route
+ended at 1,164 violations after ten passes (run 55: 1,079), with -1.102 ns of setup and -0.806 ns
+of hold at ss on the global route's guides before it (runs/r58_row_change_layout.rst). The three
+ECO rounds, the finish, B0, the views and both sign-offs have not run on it. Until they have,
+neither stepping's layout holds the repaired RTL, and the figures below are those of run 55, the
+layout of the RTL before it.
 
 Run 55 is the layout of the RTL before that repair (commit b005d7a) and the figure of record: A0 from synthesis to
 GDS, B0 on A0's final database, the hand-off views of both with their abstracts checked against the
