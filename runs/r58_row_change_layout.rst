@@ -79,8 +79,11 @@ route.odb); the global route's congestion map is r58_congestion.png.
 Not yet run
 -----------
 
-The ECO's first round began at 20:29 (extraction of route.odb) and was stopped with the session,
-before its repair had written anything; no database after route.odb exists. From commit 77d2adc
+The ECO's first round began at 20:29. The extraction of route.odb at both corners (route_slow.spef,
+route_fast.spef) read, in the round's opening timing summary, -1.261 ns of setup (TNS -57.20 ns)
+and -0.876 ns of hold, the worst hold endpoint u_rs_locator[4].locator.entry[29] on its scan input.
+The round was stopped at 20:36 in its repair, before it had written anything; no database after
+route.odb exists. From commit 77d2adc
 the first two ECO rounds' routes stop after five passes and the third's after ten. The three ECO
 rounds, the finish, B0, the hand-off views, the base-layer comparison and both sign-offs remain.
 The build folder holds every stage through route.odb; a clone of any later commit whose stage

@@ -42,7 +42,9 @@ to GDS. Its layout, run 58, ran from synthesis to the clock tree at commit 08eb1
 routing on at commit d342a3b, whose clock balancing no longer taps a branch far ahead of its
 target (the first global route of run 58 had left three leaves 4.7 ns early). Its detailed route
 ended at 1,164 violations after ten passes (run 55: 1,079), with -1.102 ns of setup and -0.806 ns
-of hold at ss on the global route's guides before it (runs/r58_row_change_layout.rst). The three
+of hold at ss on the global route's guides before it, and -1.261 ns of setup and -0.876 ns of
+hold on its own extraction, which the first ECO round read before it was stopped
+(runs/r58_row_change_layout.rst). The three
 ECO rounds, the finish, B0, the views and both sign-offs have not run on it. Until they have,
 neither stepping's layout holds the repaired RTL, and the figures below are those of run 55, the
 layout of the RTL before it.
