@@ -32,6 +32,8 @@ INPUTS_grt := flow/grt.tcl flow/clock_rebalance.tcl flow/clock_gates.tcl flow/cl
 INPUTS_route := flow/route.tcl $(SETUP) $(SDC)
 INPUTS_final := flow/finish.tcl flow/export.tcl $(SETUP) $(SDC)
 INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/reports.tcl $(SETUP) $(SDC)
+INPUTS_check := flow/route_check.tcl flow/detours.tcl flow/detour_repair.tcl flow/extract.tcl flow/eco_route.tcl \
+    flow/reports.tcl scripts/route_check.py $(SETUP) $(SDC)
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -42,7 +44,7 @@ FORCE:
 
 .PHONY: release b0-sources b0 gfec-row-sweep handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
         scan-check scan-check-cases base-layer-check base-layer-cases b0-hold-cases abstract-cases synth scan floorplan pdn global place cts grt route \
-        final views eco ci-flow ci-checks \
+        final views eco check detour-repair ci-flow ci-checks route-check-cases \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -56,6 +58,7 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 eco: $(BUILD)/eco3.odb
+check: $(BUILD)/checked.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	@test -n "$(RTL)" || (echo "no RTL files: design.json has no file list" && false)
@@ -127,7 +130,40 @@ $(BUILD)/eco3.odb: $(BUILD)/eco2.odb $(BUILD)/eco.hash
 	FECRX_ECO_ROUND=3 $(OPENROAD) -log $(BUILD)/eco3.log flow/eco.tcl
 	$(call eco_route,eco3)
 
-$(BUILD)/final.odb: $(BUILD)/eco3.odb $(BUILD)/final.hash
+# The last ECO round's route, timed on its own extraction before the finish (flow/route_check.tcl,
+# scripts/route_check.py). A net that the ECO rounds routed at least twice as long as the route
+# stage did and 200 um longer (a new net: three times the half perimeter of its pins and 200 um),
+# and whose driver fails setup or whose pins break a slew or capacitance limit, is a detour that
+# breaks timing. Such nets are routed again inside the box of their pins (flow/detour_repair.tcl),
+# and that route is timed on its own extraction in turn; a detour that still breaks timing then
+# stops the run. checked.odb is the database that passed, and the finish reads it.
+define route_check
+	for corner in slow fast; do \
+	    FECRX_EXTRACT_STAGE=$(1) FECRX_EXTRACT_CORNER=$$corner $(OPENROAD) -log $(BUILD)/extract_$(1)_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	FECRX_CHECK_DB=$(BUILD)/$(1).odb FECRX_CHECK_SPEF=$(BUILD)/$(1) FECRX_CHECK_REFERENCE=$(BUILD)/route_lengths.csv \
+	    FECRX_CHECK_OUT=$(BUILD)/$(1) $(OPENROAD) -log $(BUILD)/check_$(1).log flow/route_check.tcl
+	python3 scripts/route_check.py $(BUILD)/$(1)_check.txt $(BUILD)/$(1)_detours.txt > $(BUILD)/$(1)_check.rpt; \
+	    status=$$?; cat $(BUILD)/$(1)_check.rpt; [ $$status -eq 0 ] || [ $$status -eq 4 ]
+endef
+
+$(BUILD)/checked.odb: $(BUILD)/eco3.odb $(BUILD)/check.hash
+	rm -f $@ $(BUILD)/eco3_detours.txt $(BUILD)/eco4_repaired.odb $(BUILD)/eco4.odb $(BUILD)/eco4_detours.txt
+	FECRX_CHECK_MODE=lengths FECRX_CHECK_DB=$(BUILD)/route.odb FECRX_CHECK_OUT=$(BUILD)/route \
+	    $(OPENROAD) -log $(BUILD)/lengths_route.log flow/route_check.tcl
+	$(call route_check,eco3)
+	if [ -s $(BUILD)/eco3_detours.txt ]; then $(MAKE) detour-repair; else cp $(BUILD)/eco3.odb $@; fi
+
+# A step of checked.odb, taken when the last ECO round's route has detours that break timing
+detour-repair:
+	FECRX_REPAIR_FROM=eco3 FECRX_DETOURS=$(BUILD)/eco3_detours.txt $(OPENROAD) -log $(BUILD)/detour_repair.log flow/detour_repair.tcl
+	$(call eco_route,eco4)
+	$(call route_check,eco4)
+	@if [ -s $(BUILD)/eco4_detours.txt ]; then \
+	    echo "route check: detours still break timing after their repair ($(BUILD)/eco4_check.rpt); the run stops"; exit 1; fi
+	cp $(BUILD)/eco4.odb $(BUILD)/checked.odb
+
+$(BUILD)/final.odb: $(BUILD)/checked.odb $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
 # B0 stepping: the A0 RTL and testbench with the patches of eco/ applied to a copy, and a design
@@ -150,7 +186,8 @@ B0_BUILD := $(B0)/flow
 B0_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B0)/design.json"))["files"]))' 2>/dev/null)
 INPUTS_b0_synth := $(RTL) $(B0_PATCHES) scripts/b0_design.py flow/synth.tcl scripts/abc_liberty.py $(SETUP)
 INPUTS_b0_eco := flow/eco_b0.tcl flow/eco_b0_route.tcl flow/eco_b0_finish.tcl scripts/b0_hold_nets.py \
-    flow/spares.tcl flow/export.tcl $(SETUP)
+    flow/spares.tcl flow/export.tcl flow/extract.tcl flow/route_check.tcl flow/detours.tcl scripts/route_check.py \
+    $(SETUP) $(SDC)
 
 $(B0_BUILD)/%.hash: FORCE | $(B0)/design.json
 	@mkdir -p $(@D)
@@ -170,7 +207,9 @@ $(B0_BUILD)/synth.v: $(B0)/design.json $(B0_BUILD)/synth.hash
 # The ECO session rewires the spares and writes the design with the touched nets unrouted; they
 # are routed in a scratch design where every other net is held as special wiring, and their
 # wiring is spliced back (scripts/b0_hold_nets.py). The nets whose li1 vias then differ from A0's
-# go to frozen.toml, the except list that the B0 sign-off includes.
+# go to frozen.toml, the except list that the B0 sign-off includes. The spliced database is then
+# timed on its own extraction against A0's lengths (flow/route_check.tcl, scripts/route_check.py):
+# a detour of the ECO's route that breaks timing stops the run, and its database is removed.
 $(B0_BUILD)/final.odb: $(BUILD)/final.odb $(B0_BUILD)/eco.hash
 	$(OPENROAD) -log $(B0_BUILD)/eco.log flow/eco_b0.tcl
 	python3 scripts/b0_hold_nets.py hold $(B0_BUILD)/eco_open.def $(B0_BUILD)/eco_touched.txt $(B0_BUILD)/eco_held.def
@@ -179,6 +218,17 @@ $(B0_BUILD)/final.odb: $(BUILD)/final.odb $(B0_BUILD)/eco.hash
 	python3 scripts/b0_hold_nets.py frozen $(BUILD)/final.def $(B0_BUILD)/eco_spliced.def $(B0_BUILD)/eco_touched.txt \
 	    $(B0_BUILD)/frozen.toml
 	$(OPENROAD) -log $(B0_BUILD)/eco_finish.log flow/eco_b0_finish.tcl
+	for corner in slow fast; do \
+	    FECRX_EXTRACT_DB=$(B0_BUILD)/final.odb FECRX_EXTRACT_OUT=$(B0_BUILD)/final FECRX_EXTRACT_CORNER=$$corner \
+	        $(OPENROAD) -log $(B0_BUILD)/extract_final_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	FECRX_CHECK_MODE=lengths FECRX_CHECK_DB=$(BUILD)/final.odb FECRX_CHECK_OUT=$(B0_BUILD)/a0 \
+	    $(OPENROAD) -log $(B0_BUILD)/lengths_a0.log flow/route_check.tcl
+	FECRX_CHECK_DB=$(B0_BUILD)/final.odb FECRX_CHECK_SPEF=$(B0_BUILD)/final FECRX_CHECK_REFERENCE=$(B0_BUILD)/a0_lengths.csv \
+	    FECRX_CHECK_OUT=$(B0_BUILD)/final $(OPENROAD) -log $(B0_BUILD)/check_final.log flow/route_check.tcl
+	python3 scripts/route_check.py $(B0_BUILD)/final_check.txt $(B0_BUILD)/final_detours.txt > $(B0_BUILD)/final_check.rpt; \
+	    status=$$?; cat $(B0_BUILD)/final_check.rpt; \
+	    if [ $$status -ne 0 ]; then rm -f $(B0_BUILD)/final.odb $(B0_BUILD)/final.gds; echo "B0: the run stops"; exit 1; fi
 
 # Hand-off views of each revision: GDS, LEF, netlist, Liberty and SPEF at three corners (one
 # session a corner, so that no view takes another corner's delays), and the SDC of each mode
@@ -340,6 +390,27 @@ b0-hold-cases:
 	    echo "FAIL: the splice took a net with vias and no wires"; exit 1; fi
 	@grep -q "vias but no wires" build/b0_hold/bare.out && echo "PASS: the splice stopped on the net with vias and no wires"
 
+# The route check's decision (scripts/route_check.py) on small check files: each case ends with
+# its expected exit status and names the detours that it must list as breaking timing.
+route-check-cases:
+	@mkdir -p build/route_check
+	@failed=0; \
+	while read -r case expected nets; do \
+	    case "$$case" in ''|'#'*) continue;; esac; \
+	    rm -f build/route_check/$$case.detours; \
+	    python3 scripts/route_check.py tests/cases/route_check/$$case build/route_check/$$case.detours \
+	        > build/route_check/$$case.out 2>&1; \
+	    status=$$?; \
+	    named=$$(cat build/route_check/$$case.detours 2>/dev/null | tr '\n' ' ' | sed 's/ $$//'); \
+	    if [ $$status -eq $$expected ] && [ "$$named" = "$$nets" ]; then \
+	        echo "PASS $$case: exit $$status$${named:+, detours $$named}"; \
+	    else \
+	        echo "FAIL $$case: exit $$status, expected $$expected; detours '$$named', expected '$$nets'"; \
+	        cat build/route_check/$$case.out; failed=1; \
+	    fi; \
+	done < tests/cases/route_check/expected.txt; \
+	exit $$failed
+
 # Row-change sweep of the GFEC readout (scripts/gfec_row_sweep.sh): the top-level bench's
 # gfec_row_sweep test at all 144 seeds, on the A0 and the B0 RTL at LOCATORS 6 and 8, each with its
 # own Verilator build in build/gfec_sweep. SWEEP_JOBS runs that many seeds at once.
@@ -351,7 +422,8 @@ gfec-row-sweep: b0-sources
 	scripts/gfec_row_sweep.sh $(B0) 8 build/gfec_sweep/b0_8 $(SWEEP_JOBS)
 
 # Continuous integration: model tests, the bench with coverage and mutants, the flow through
-# global placement with its checks, the checks' cases and the GFEC row-change sweep.
+# global placement with its checks, the checks' cases (the route check's among them) and the GFEC
+# row-change sweep.
 ci:
 	@mkdir -p $(BUILD)
 	python3 -m pytest -q -p no:cacheprovider tests/model
@@ -362,6 +434,7 @@ ci:
 	$(MAKE) base-layer-cases
 	$(MAKE) b0-hold-cases
 	$(MAKE) abstract-cases
+	$(MAKE) route-check-cases
 	$(MAKE) gfec-row-sweep
 
 # The whole sign-off from a clean build, then the project's own checks: floorplan and spare grid,

@@ -8,10 +8,10 @@ source flow/reports.tcl
 # Three rounds: the first on the routed database, each later one on the round before's, each on
 # its own extraction. The repair sees no parasitics on the nets that it makes (EST-0027: wire-load
 # models, none here), so a new buffer or delay cell ahead of a long wire looks free until the
-# next extraction: in run 44 a hold delay cell drove 1,344 fF, 19.5 ns of slew at ss, while the
-# round's own timing read -4.3 ns and sign-off -13.2 ns. A later round repairs what the round
-# before did to the routed wires, among them the detours of the nets that it routed again: in run
-# 55 the second round's route took a net of two pins 65 um apart 2,843 um round the stack.
+# next extraction. A later round repairs what the round before did to the routed wires, among
+# them the detours of the nets that it routed again. The last round's route is timed on its own
+# extraction before the finish, and its detours that break timing are routed again there
+# (flow/route_check.tcl, flow/detour_repair.tcl).
 set round [expr {[info exists ::env(FECRX_ECO_ROUND)] ? $::env(FECRX_ECO_ROUND) : 1}]
 set from [dict get {1 route 2 eco 3 eco2} $round]
 set to [dict get {1 eco 2 eco2 3 eco3} $round]

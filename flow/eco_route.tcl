@@ -1,7 +1,8 @@
 # Detailed route of a timing ECO round, in a session of its own
 # flow/eco.tcl repairs, legalizes and routes the changed nets globally, and writes
 # FECRX_ECO_STAGE_repaired.odb; this script routes it in detail, repairs antennas on a clean route
-# and writes the round's database (eco.odb, eco2.odb or eco3.odb).
+# and writes the round's database (eco.odb, eco2.odb or eco3.odb; eco4.odb after a detour repair,
+# flow/detour_repair.tcl).
 #
 # The router can stop on a pin of a net that the repair never touched (DRT-1231). The nets on that
 # pin's cell then lose their wires, the repaired database is written again, and the session ends
@@ -46,7 +47,8 @@ if {[file exists $access_file]} {
 }
 
 # The router also works every violation that the route stage left, so its passes are capped: at
-# five in the first two rounds and at ten in the third, or at FECRX_ROUTE_ITERATIONS. In run 55's
+# five in the first two rounds and in a detour repair's route (eco4), at ten in the third, or at
+# FECRX_ROUTE_ITERATIONS. In run 55's
 # first round the late passes worked the clusters round the list RAM on about two threads: passes
 # 9 and 10 took 16 and 17 minutes and removed 47 and 78 of about 1,150 violations. In run 56's
 # third round passes 6 to 10 took 43 of the route's 75 minutes and took the count from 855 to 829.

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/export.tcl
-load_stage eco3
+load_stage checked
 set ::clock_tree_built 1
 read_constraints
 

@@ -15,7 +15,7 @@ if {[file exists $build/${stage}_slow.spef] && [file exists $build/${stage}_fast
         read_spef -corner $corner $build/${stage}_$corner.spef
     }
     puts "Parasitics: extracted ($build/${stage}_slow.spef, ${stage}_fast.spef)"
-} elseif {$stage in {grt route final eco eco2 eco3}} {
+} elseif {$stage in {grt route final eco eco2 eco3 eco4 checked}} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
