@@ -128,4 +128,8 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  balancing floor; slack on
                  the global route's guides,
                  hold at ss; ECO not reached)
+59     1525850   under way: synthesis at       --        --         --         --         --        --          r59_layout.rst
+                 9c5e269 (repaired RTL,
+                 route check before the
+                 finish)
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

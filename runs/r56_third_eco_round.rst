@@ -49,6 +49,21 @@ u_bch_frame_search.count_codeword[0] to root_counts (-0.674 ns), which the secon
 The register's D pin stands by the stack's west edge at the mouth of the row channel between
 macros 3 and 6, and why the router takes its net round the macro twice over has not been traced.
 
+Guides of the long nets
+-----------------------
+
+The third round's repair session was repeated on the same database at two threads, as a probe; it
+gave _004793_ the same 173 guide boxes (122 on met1, 44 on met2), which already run south down the
+stack's west edge, east along the row channel between macros 0 and 3, north up the column channel
+between macros 3 and 4 and west along the channel between macros 3 and 6 to the register, whose
+pins are 60 um from the driver's: the long way is the incremental global router's, and the
+detailed router follows it. Of the 111 nets that the session routed again, nine have guide boxes
+that add up to more than 300 um beyond their pins' half perimeter. Eight of them (the register's
+two nets, three write-back address bits, a scan-enable leaf, a reset leaf and net4145) have their
+pins within 200 um west of the west mouth of the row channel between macros 3 and 6, and one at
+that channel's east end. Run 58's global route has its densest spot there too
+(r58_congestion.png). Why the router found no way through that mouth has not been traced.
+
 Not run
 -------
 

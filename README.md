@@ -22,63 +22,45 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 
 ## Status
 
-Neither stepping is signed off. The RTL is frozen at commit 56fc205 (plan, RTL freeze): from
-there on, an RTL change names the report, review finding or failing test that calls for it.
+Neither stepping is signed off, and no finished layout holds the RTL of this commit. The RTL is
+frozen at commit 56fc205 (plan, RTL freeze): from there on, an RTL change names the report, review
+finding or failing test that calls for it. Six faults found in simulation are repaired in the RTL,
+each with a bench case that fails before its repair, on A0 and on B0; the last of them (commit
+08eb147, a six-entry list queue in the RS corrector) is the GFEC row-change fault: a codeword with
+5 or 7 errors at a row's last degrees and any at the next row's first degrees left that codeword's
+next row uncorrected and uncounted.
 
-The RTL was repaired for six faults found in simulation, each with a bench case that fails before
-the repair and passes after it, on A0 and on B0: a core reset of one or two cycles counted phantom
-frame events, an AXI reset pulse that no axi_clk edge saw left CONTROL.MODE set, a GFEC frame cut
-during the first words of a row's readout left a codeword of the next frame uncorrected, one cut
-while its uncorrectable codewords were reported added one to the next frame's UNCORRECTABLE, a
-lone EFEC stage-one correction in bit lane 30 or 31 of row 3 was counted in the next frame, and,
-last (commit 08eb147), a GFEC codeword with 5 or 7 errors at a row's last degrees and any at the
-next row's first degrees left that next row uncorrected and uncounted, at every row change and
-for the codewords whose list-read slot fell late against it. The
-spare groups reach the rows of the SRAM stack's channels (268 groups), and the abstract LEF leaves
-the keep-out open below met5.
+The last finished layout is run 55 (runs/r55_layout.rst): A0 from synthesis to GDS at the RTL of
+commit b005d7a, B0 on A0's final database, the hand-off views of both with their abstracts checked
+against the keep-out, the base-layer comparison, and both sign-off runs with --record, which end
+SIGNOFF FAIL. Its flow files are those of commit de80587. It lacks, in both steppings:
 
-The last repair (the GFEC list queue of six entries, commit 08eb147) has not yet been laid out
-to GDS. Its layout, run 58, ran from synthesis to the clock tree at commit 08eb147, and from global
-routing on at commit d342a3b, whose clock balancing no longer taps a branch far ahead of its
-target (the first global route of run 58 had left three leaves 4.7 ns early). Its detailed route
-ended at 1,164 violations after ten passes (run 55: 1,079), with -1.102 ns of setup and -0.806 ns
-of hold at ss on the global route's guides before it, and -1.261 ns of setup and -0.876 ns of
-hold on its own extraction, which the first ECO round read before it was stopped
-(runs/r58_row_change_layout.rst). The three
-ECO rounds, the finish, B0, the views and both sign-offs have not run on it. Until they have,
-neither stepping's layout holds the repaired RTL, and the figures below are those of run 55, the
-layout of the RTL before it.
+- the GFEC list-queue repair (commit 08eb147): run 55's A0 and B0 carry the row-change fault;
+- the clock balancing's tap floor (commit d342a3b), the third ECO round (commit 7927183) and the
+  cap on the ECO routes' passes (commit 77d2adc);
+- the route check before the finish (commit 1525850, below), so the last ECO round's route went
+  to GDS untimed, with the detour that costs 15.507 ns of setup at ss.
 
-Run 55 is the layout of the RTL before that repair (commit b005d7a) and the figure of record: A0 from synthesis to
-GDS, B0 on A0's final database, the hand-off views of both with their abstracts checked against the
-keep-out, the base-layer comparison, and both sign-off runs with --record (runs/r55_layout.rst).
-Its stages through global routing were made at commit afc35e0 (ten congestion iterations), the
-detailed route at commit 8082185 (afc35e0's flow files), the first ECO round at commit 20919ea
-(each round's route capped at ten passes), and the second round, the finish, B0, the views and the
-sign-offs at commit de80587, whose flow files are 20919ea's; no input of an earlier stage changed
-between them. Both sign-offs end
-SIGNOFF FAIL.
+The figures of the table below are run 55's. The layout of this RTL with every repair, run 59, is
+under way from synthesis (runs/r59_layout.rst); its stages through detailed routing run at commit
+9c5e269 and the rest at the flow files of commit 1525850.
 
-A0's sign-off passed 20 checks, among them rtl 6 of 6 and crossings 6 of 6, and it meets hold at
-every corner (+0.037 ns at tt) and the clock tree's port skew (0.496 ns against 0.5 at ss). It misses setup by 15.507 ns at ss on 56 endpoints
-(43.86 ns in all) and by 2.391 ns at tt on one. The worst endpoint, u_frame_buffer.decode_sum[6],
-was upsized by the second ECO round's repair, and that round's route then took its D net, two pins
-65 um apart, 2,843 um over frame-buffer macro 3 and back, and the register's scan-input net 2,975
-um; the flow neither extracts nor repairs after the last round's route. The other misses are the
-clock slew at tt (495 ps on 40 clock pins), slew and capacitance limits on detoured nets, and
-routing, the deck, LVS and antennas, most of them at the list RAM's north-west corner and over
-frame-buffer macros 7 and 3, where routing sent nets across the macros.
+A0's sign-off (run 55) passed 20 checks, among them rtl 6 of 6 and crossings 6 of 6, and it meets
+hold at every corner (+0.037 ns at tt) and the clock tree's port skew (0.496 ns against 0.5 at ss).
+It misses setup by 15.507 ns at ss on 56 endpoints (43.86 ns in all) and by 2.391 ns at tt on one,
+u_frame_buffer.decode_sum[6], whose D net the second and last ECO round routed 2,843 um for two
+pins 65 um apart. The other misses are the clock slew at tt (495 ps on 40 clock pins), slew and
+capacitance limits on detoured nets, and routing, the deck, LVS and antennas, most of them at the
+list RAM's north-west corner and over frame-buffer macros 7 and 3, where routing sent nets across
+the macros.
 
-B0's sign-off passed 21 checks, among them frozen 6 of 6, equiv 6 of 6 and rtl 6 of 6 against the
-patched RTL, and crossings 6 of 6, and the base layers match A0's. It carries A0's misses, and adds
-one routing fault, one short and one LVS short where a rewired net (net5100) meets A0's held wires
-by u_rs_corrector.codeword_solved_count[55], three of the ECO's nets over the antenna ratio in place
-of one of A0's, and one port without an input buffer (s_axi_wdata[4], which the ECO now reads).
-Every miss of both steppings stands in signoff/pending under the check and item that it fails.
-
-Since run 55 the flow runs a third ECO round on the second round's extraction (commit 7927183). It
-has been probed by hand on run 55's database (run 56, under Open) and not taken to GDS or sign-off,
-so run 55 stays the figure of record.
+B0's sign-off (run 55) passed 21 checks, among them frozen 6 of 6, equiv 6 of 6 and rtl 6 of 6
+against the patched RTL, and crossings 6 of 6, and the base layers match A0's. It carries A0's
+misses, and adds one routing fault, one short and one LVS short where a rewired net (net5100) meets
+A0's held wires by u_rs_corrector.codeword_solved_count[55], three of the ECO's nets over the
+antenna ratio in place of one of A0's, and one port without an input buffer (s_axi_wdata[4], which
+the ECO now reads). Every miss of both steppings stands in signoff/pending under the check and item
+that it fails.
 
 | Target | Specification | A0 (run 55) | B0 (run 55) | Status |
 |---|---|---|---|---|
@@ -95,7 +77,7 @@ so run 55 stays the figure of record.
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%; no cell, row, pin or wire below met5 in the final database | the same on B0's final database | met |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | A0's pins (frozen) | met |
 | Spare groups | about 2%, within 100 um | 268 groups, 2.58% of the instances at placement, in every row with the stack's channels; farthest placeable point 100.5 um | 33 spare gates used of 2,144, in 14 groups, the farthest 180.8 um from the pins that it joins | open: 100.5 um, listed |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -15.507 ns, 56 endpoints, 43.86 ns in all (u_frame_buffer.decode_sum[6], detoured by the last ECO route); -2.391 ns at tt on that endpoint | -15.507 ns, as A0 | open |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -15.507 ns, 56 endpoints, 43.86 ns in all (u_frame_buffer.decode_sum[6], detoured by the last ECO route); -2.391 ns at tt on that endpoint | -15.507 ns, as A0 | open: worse than the -6.816 ns at ss (met at tt) stated for run 52 |
 | Hold | no violation at any corner | +0.064 ns at ss, +0.037 at tt, +0.050 at ff | +0.063 ns at ss, +0.037 at tt, +0.050 at ff | met |
 | Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.496 ns at ss (0.594 against 1.2 in shift); clock slew 495 ps at tt (40 of 25,822 clock pins) | as A0 (tree unchanged) | open: clock slew |
 | Equivalence, structure | sign-off checks pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 | equiv 6 of 6 against the patched RTL, structure 7 of 7, gatesim 24 of 24 | met |
@@ -113,7 +95,6 @@ script ran on run 55's global placement and final database by hand (flow/dump_la
 scripts/check_floorplan.py), and its keep-out and pin checks on B0's final database; the scan shift
 and the four-state check are CI's, on the same RTL. `signoff run --early` on the placed database
 passes its checks (lock, sdc, constrained, exceptions, taps) in CI.
-exceptions, taps) in CI.
 
 ## Layout of the repository
 
@@ -125,7 +106,7 @@ exceptions, taps) in CI.
 | tests/ | model tests, unit benches, the four-state and scan shift benches, models of the kit cells that the RTL names for the row-change sweep, and the checks' bad cases |
 | constraints/ | SDC for the functional modes and scan shift |
 | flow/ | Yosys and OpenROAD scripts, one file a stage, driven by the Makefile |
-| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, the DEF hold and splice of the B0 route, a report of routed nets that detour (net_detours.py), and the GFEC row-change sweep (gfec_row_sweep.sh) |
+| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, the DEF hold and splice of the B0 route, a report of routed nets that detour (net_detours.py), the route check's decision (route_check.py), and the GFEC row-change sweep (gfec_row_sweep.sh) |
 | eco/ | the B0 stepping's changes to the RTL and testbench, as patches to a copy |
 | signoff/ | sign-off configurations of A0 and B0 and the specification's limits |
 | doc/ | specification (plan), interface, integration notes, design review |
@@ -146,8 +127,9 @@ the flow through global placement with its constraint, macro and supply checks, 
 script and its bad cases, `signoff run --early` on the placed database, the four-state check of
 the synthesized netlist and the scan shift through every chain, each with its bad case, and the
 base-layer comparison's cases, the cases of the B0 routing script's splice (`make
-b0-hold-cases`: it must stop on a routed net that has vias but no wires) and those of the
-abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail). Last
+b0-hold-cases`: it must stop on a routed net that has vias but no wires), those of the
+abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail)
+and those of the route check (`make route-check-cases`, below). Last
 it runs the GFEC row-change sweep (`make gfec-row-sweep`, below).
 The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
 than failed, and fails on such a row under which nothing misses. CI passed in 52 minutes on a
@@ -183,7 +165,19 @@ database that the round before wrote. Each round repairs in one session (flow/ec
 routes in another (flow/eco_route.tcl); when the router stops on a pin without an access point, that
 session destroys the cell's wires, writes the database and ends with code 3, and make starts a
 fresh one, six sessions at most. The first two rounds' detailed routes stop after five passes and
-the third round's after ten, as the route stage's does (from commit 77d2adc).
+the third round's after ten, as the route stage's does (from commit 77d2adc). `make check` then
+times the third round's route on its own extraction before the finish (flow/route_check.tcl,
+scripts/route_check.py): every net that the ECO rounds routed at least twice as long as the route
+stage did and 200 um longer (a net that the route stage lacks: three times its pins' half
+perimeter and 200 um) is a detour, and a detour whose driver fails setup at either corner, or
+whose pins break a slew or capacitance limit, breaks timing. Those nets lose their wires and are
+routed again inside the box of their pins, one gcell wider each way (flow/detour_repair.tcl, in
+eco_route.tcl's sessions as eco4.odb), and the result is checked again; a detour that still breaks
+timing stops the run. The finish reads the database that passed (checked.odb). B0's spliced
+database is checked the same way against A0's final lengths, and a detour that breaks timing stops
+B0's build and removes its database and GDS. `make route-check-cases` (in `make ci`) runs the
+check's decision on nine small files in tests/cases/route_check: four detours that must fail, three
+files cut short or unread that must fail as unparsed, and two that must pass.
 `make timing-reports STAGE=name`, `make clock-report STAGE=name` and `make image STAGE=name`
 report a stage's database, timing it on the stage's own extraction where the ECO wrote one
 (`HEATMAP="Placement Density"` adds that heat map to the picture).
@@ -221,28 +215,18 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
 
 ## Open
 
-- Setup after the last ECO round: -15.507 ns at ss on 56 endpoints (run 55). The second round's
-  repair upsized u_frame_buffer.decode_sum[6], and its route detoured that register's two nets by
-  2.8 mm and 2.6 mm over the stack; 13 of the misses follow from those two nets. The rest are
-  u_egress.record_mode[2] to the readout address registers rd_row and rd_macro (-0.780 ns) and
-  u_bch_frame_search.count_codeword[0] to root_counts (-0.653 ns), where the round's own timing
-  had read -0.475 ns. Run 55's flow neither extracted nor repaired after the second round's
-  route. The flow now runs a third round (commit 7927183): run by hand on run 55's second round
-  (run 56, a probe), it read -1.538 ns at ss (TNS -14.59 ns) on its own extraction, with the router
-  at 829 violations (runs/r56_third_eco_round.rst). decode_sum[6]'s D net was routed the same long
-  way again, and the finish, B0 and the sign-offs have not run on the third round. The long way is
-  the incremental global router's: in run 56's eco3_repaired.odb, before any detailed routing, the
-  net's 173 guide boxes (122 on met1, 44 on met2) already run south down the stack's west edge,
-  east along the row channel between macros 0 and 3, north up the column channel between macros 3
-  and 4 and west along the channel between macros 3 and 6 to the register, whose pins are 60 um
-  from the driver's; the detailed router follows them. A repeat of run 56's repair session on the same
-  database (at two threads; it gave _004793_ the same 173 guide boxes) listed nine of the 111 nets
-  it routed again whose guide boxes add up to more than 300 um beyond their pins' half perimeter.
-  Eight of them (the register's two nets, three write-back address bits, a scan-enable leaf, a
-  reset leaf and net4145) have their pins within 200 um west of the west mouth of the row channel
-  between macros 3 and 6, and one at that channel's east end. Run 58's global
-  route shows its densest spot there too (runs/r58_congestion.png). Why the router found no way
-  through that mouth, and what would free it, has not been traced further.
+- Setup at ss: run 55, the last finished layout, misses by 15.507 ns on 56 endpoints, against the
+  6.816 ns (39 endpoints; met at tt) stated for run 52 before the repairs. Its second and last ECO
+  round upsized u_frame_buffer.decode_sum[6], and that round's route detoured the register's two
+  nets by 2.8 mm and 2.6 mm over the stack; 13 of the misses follow from them. Such a route now
+  goes to the finish only after the route check (commit 1525850): the last ECO round's route is
+  timed on its own extraction, and a net that it lengthened twice over and 200 um, whose driver
+  fails setup or whose pins break a slew or capacitance limit, is routed again inside its pins' box
+  and checked again, or the run stops; B0's route is checked against A0's lengths and stops the
+  run on such a detour. No layout has run the check yet (run 59 is under way). The long way is
+  the incremental global router's: the repaired nets' guides already take it, at the west mouth of
+  the row channel between macros 3 and 6 (runs/r56_third_eco_round.rst); why the router finds no
+  way through that mouth has not been traced.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
   them are full, and the detailed router, which keeps to the guides, leaves its violations there.
   The nets cross because their pins stand on both sides of a macro: the placer counts bounding
