@@ -44,7 +44,7 @@ FORCE:
 
 .PHONY: release b0-sources b0 gfec-row-sweep handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
         scan-check scan-check-cases base-layer-check base-layer-cases b0-hold-cases abstract-cases synth scan floorplan pdn global place cts grt route \
-        final views eco check detour-repair ci-flow ci-checks route-check-cases \
+        final views eco check detour-repair b0-route-check ci-flow ci-checks route-check-cases \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -218,6 +218,11 @@ $(B0_BUILD)/final.odb: $(BUILD)/final.odb $(B0_BUILD)/eco.hash
 	python3 scripts/b0_hold_nets.py frozen $(BUILD)/final.def $(B0_BUILD)/eco_spliced.def $(B0_BUILD)/eco_touched.txt \
 	    $(B0_BUILD)/frozen.toml
 	$(OPENROAD) -log $(B0_BUILD)/eco_finish.log flow/eco_b0_finish.tcl
+	$(MAKE) b0-route-check || (rm -f $(B0_BUILD)/final.odb $(B0_BUILD)/final.gds; \
+	    echo "B0: the route check failed or did not run; B0's database and GDS are removed and the run stops"; exit 1)
+
+# A step of B0's final.odb: its extraction, A0's lengths and the route check
+b0-route-check:
 	for corner in slow fast; do \
 	    FECRX_EXTRACT_DB=$(B0_BUILD)/final.odb FECRX_EXTRACT_OUT=$(B0_BUILD)/final FECRX_EXTRACT_CORNER=$$corner \
 	        $(OPENROAD) -log $(B0_BUILD)/extract_final_$$corner.log flow/extract.tcl || exit 1; \
@@ -227,8 +232,7 @@ $(B0_BUILD)/final.odb: $(BUILD)/final.odb $(B0_BUILD)/eco.hash
 	FECRX_CHECK_DB=$(B0_BUILD)/final.odb FECRX_CHECK_SPEF=$(B0_BUILD)/final FECRX_CHECK_REFERENCE=$(B0_BUILD)/a0_lengths.csv \
 	    FECRX_CHECK_OUT=$(B0_BUILD)/final $(OPENROAD) -log $(B0_BUILD)/check_final.log flow/route_check.tcl
 	python3 scripts/route_check.py $(B0_BUILD)/final_check.txt $(B0_BUILD)/final_detours.txt > $(B0_BUILD)/final_check.rpt; \
-	    status=$$?; cat $(B0_BUILD)/final_check.rpt; \
-	    if [ $$status -ne 0 ]; then rm -f $(B0_BUILD)/final.odb $(B0_BUILD)/final.gds; echo "B0: the run stops"; exit 1; fi
+	    status=$$?; cat $(B0_BUILD)/final_check.rpt; exit $$status
 
 # Hand-off views of each revision: GDS, LEF, netlist, Liberty and SPEF at three corners (one
 # session a corner, so that no view takes another corner's delays), and the SDC of each mode
