@@ -69,11 +69,12 @@ proc detour_candidates {lengths reference} {
     return $candidates
 }
 
-# Pins over their slew or capacitance limit, at any corner, as the timer names them
+# Pins over their slew or capacitance limit, at any corner, as the timer names them (the report
+# is read, not logged)
 proc limit_violators {} {
-    utl::teeStringBegin
+    sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
-    set text [utl::teeStringEnd]
+    set text [sta::redirect_string_end]
     set slew [dict create]
     set capacitance [dict create]
     set section ""

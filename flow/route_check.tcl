@@ -63,6 +63,9 @@ foreach corner {slow fast} {
     report_timing_summary $corner
 }
 
+if {[file normalize $::env(FECRX_CHECK_REFERENCE)] eq [file normalize ${out}_lengths.csv]} {
+    error "the reference lengths ($::env(FECRX_CHECK_REFERENCE)) would be overwritten by the database's own"
+}
 write_lengths ${out}_lengths.csv
 set lengths [read_lengths ${out}_lengths.csv]
 set reference [read_lengths $::env(FECRX_CHECK_REFERENCE)]
