@@ -128,8 +128,8 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  balancing floor; slack on
                  the global route's guides,
                  hold at ss; ECO not reached)
-59     1525850   under way: synthesis at       --        --         --         --         --        --          r59_layout.rst
-                 9c5e269 (repaired RTL,
-                 route check before the
-                 finish)
+59     6323179   A0 sign-off (repaired RTL,    -0.465     -14.6      +0.046     3,340      956       1.62 mm2    r59_layout.rst
+                 08eb147; route check repaired
+                 12 detours); B0 built and
+                 route-checked, not signed off
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

@@ -1,5 +1,5 @@
-Run 59: layout of the repaired RTL with the route check (under way)
-===================================================================
+Run 59: layout of the repaired RTL with the route check
+=======================================================
 
 Cause
 -----
@@ -15,9 +15,11 @@ Run
 ---
 
 A clone of commit 9c5e269 with an empty build folder ran ``make route`` at twelve threads
-(FECRX_THREADS=12) from 07:04. On the route stage's end a script takes the clone to the latest
-commit of main and runs ``make final`` at twelve threads; the stages through detailed routing are
-not redone, since their inputs are unchanged from 9c5e269 (the stamps compare content).
+(FECRX_THREADS=12) from 07:04. When the route stage ended (09:21), a script took the clone to
+commit 6323179 (the route check, 1525850, and B0's check as a step of its own) and ran ``make
+final`` at twelve threads; the stages through detailed routing were not redone, since their inputs
+were unchanged (the stamps compare content). Commit 8e618d1, which only changes the check's
+logging and adds a guard on its reference file, came after and is not in this run.
 
 ==============================  ==========================  ==========================
 Stage (end, run 59)             Run 58                      Run 59
@@ -136,7 +138,7 @@ databases and extractions, in a folder of their own at three threads (not flow s
   (route.odb: -1.261, -57.20 and 451).
 
 The repair's route ran in one session of five passes (1,258 after the initial pass, then 1,005 /
-972 / 955 / 953 / 937), and its check at 11:42 passed:
+972 / 955 / 953 / 937, to 11:32), and its check at 11:36 passed:
 
 ==============================  ==========================  ==========================
 Check at ss (own extraction)    eco3.odb                    eco4.odb (checked.odb)
@@ -152,4 +154,56 @@ The repaired nets' lengths: decode_sum[6] 179.6 um, _004802_ 142.2, decode_sum[5
 decode_sum[3] 161.0, _024257_ 242.1, _000638_ 338.2, decoded_macro[3] 851.4, decoded_row[3], [4],
 [6] and [7] 637.7 to 665.4, net10933 551.5 um. The four detours left (gfec_wr_data[1] 680 um,
 decoded_row[2], [5] and [8] 1,235 to 1,591 um) meet timing and their limits, so the check let them
-stand. The finish read checked.odb (eco4.odb).
+stand. The finish read checked.odb (eco4.odb) and wrote final.odb and the GDS at 11:38: from an
+empty build folder to GDS in 4 h 34 min at twelve threads. The ECO rounds ended at 09:47 (eco.odb),
+10:16 (eco2.odb) and 11:08 (eco3.odb); the detour repair ran from 11:12 to 11:32.
+
+B0, views and sign-off
+----------------------
+
+From 11:39 A0's sign-off ran at twelve cores (``signoff run signoff/fecrx.toml --record --out
+build/signoff-full -j 12``, to 12:34), beside ``make b0`` at three threads (to 12:07), the picture
+(r59_final.png, flow/image.tcl on final.odb), ``make handoff-a0`` and ``make handoff-b0`` (each
+abstract passed its check against the keep-out: 363 pin shapes, 16 obstructions on 8 layers, none
+inside) and ``make base-layer-check`` (BASE LAYERS PASS: all 27 layers present match, 291 s).
+
+B0's route check read its spliced database on its own extraction against A0's final lengths:
+-0.465 ns of setup at ss (TNS -14.60), hold +0.144 ns, 159 pins over the slew limit and 71 over
+the capacitance limit; 9 nets lengthened, one detour (u_regs.status_clear_strobe, 212 um for 3.3
+before, +2.989 ns) that meets timing: PASS. B0's sign-off has not run on this database.
+
+A0's sign-off ended SIGNOFF FAIL (22 checks passed; failed: drc, lvs, slack, clocks; open: routing,
+antenna, electrical), with the pending file of run 55:
+
+==============================  ==========================  ==========================
+Sign-off                        Run 55 (A0)                 Run 59 (A0)
+==============================  ==========================  ==========================
+setup at ss                     -15.507 ns, 56 endpoints,   -0.465 ns, 54 endpoints,
+                                43.86 ns                    14.6 ns
+setup at tt                     -2.391 ns                   +3.713 ns
+hold at ss / tt / ff            +0.064 / +0.037 / +0.050    +0.151 / +0.051 / +0.046
+port skew at ss                 0.496 ns                    0.631 ns (queue_entry[1343])
+clock slew at tt                495 ps, 40 pins             304 ps, 33 pins
+slew, capacitance at ss         191, 75 pins                121, 69 pins
+router's violations, shorts     898, 172                    956, 158
+deck violations                 225                         607
+LVS shorts, inner-metal wires   16, 1,407                   18, 2,914
+antenna nets                    1,249                       1,254
+IR drop, power                  0.53%, 225.3 mW             0.62%, 230.2 mW
+==============================  ==========================  ==========================
+
+The worst setup path is the RS solver's discrepancy chain, u_rs_solver.lambda[59] to previous[18].
+The lvs and slack checks also failed on three pending rows under which nothing failed any more
+(setup at tt in both modes, and the list RAM's inner-metal row); signoff/pending has since been
+re-keyed to run 59's report for A0, with those rows removed and rows added for the port skew and
+the deck's m1.1 and m3.1; the sign-off has not been run again on it. One router short,
+u_frame_buffer.decoded_address[10] to decoded_row[7] on met1 at (959.79, 985.49) um, lies where
+the detour repair routed decoded_row[7]; the others were not located further than their first
+entries in signoff/pending.
+
+Not run
+-------
+
+B0's sign-off on this run's B0 database, the floorplan script on the final database, the scan
+shift and four-state checks on this run's netlists (CI runs them on the same RTL), and the clock
+report of the final tree.

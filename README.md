@@ -10,10 +10,11 @@ corrected ones, corrected zeros and uncorrectable codewords over AXI4-Lite. The 
 level, `fecrx`, on sky130hd (sky130_fd_sc_hd with sky130_sram_macros), in two steppings: A0, and
 B0, a metal-only stepping built from A0's spare cells.
 
-![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r55_final.png)
+![fecrx after detailed routing: the 3 x 3 frame-buffer stack against the south and east edges, the list RAM against the north edge beside the keep-out at the north-east corner](runs/r59_final.png)
 
-*A0 as routed in run 55 (commit b005d7a's RTL), supplies hidden: the logic fills the west strip
-and the band above the stack, and the wires down the stack run in its two column channels.*
+*A0 as routed in run 59 (the RTL of commit 08eb147 and later), supplies hidden: the logic fills the
+west strip and the band above the stack, and the wires down the stack run in its two column
+channels.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (codes, units, schedule, memories, clocking,
 floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and registers,
@@ -22,47 +23,47 @@ floorplan), with [doc/interface.rst](doc/interface.rst) for the ports and regist
 
 ## Status
 
-Neither stepping is signed off, and no finished layout holds the RTL of this commit. The RTL is
-frozen at commit 56fc205 (plan, RTL freeze): from there on, an RTL change names the report, review
-finding or failing test that calls for it. Six faults found in simulation are repaired in the RTL,
-each with a bench case that fails before its repair, on A0 and on B0; the last of them (commit
-08eb147, a six-entry list queue in the RS corrector) is the GFEC row-change fault: a codeword with
-5 or 7 errors at a row's last degrees and any at the next row's first degrees left that codeword's
-next row uncorrected and uncounted.
+Neither stepping is signed off. The RTL is frozen at commit 56fc205 (plan, RTL freeze): from there
+on, an RTL change names the report, review finding or failing test that calls for it. Six faults
+found in simulation are repaired in the RTL, each with a bench case that fails before its repair,
+on A0 and on B0; the last of them (commit 08eb147, a six-entry list queue in the RS corrector) is
+the GFEC row-change fault: a codeword with 5 or 7 errors at a row's last degrees and any at the
+next row's first degrees left that codeword's next row uncorrected and uncounted.
 
-The last finished layout is run 55 (runs/r55_layout.rst): A0 from synthesis to GDS at the RTL of
-commit b005d7a, B0 on A0's final database, the hand-off views of both with their abstracts checked
-against the keep-out, the base-layer comparison, and both sign-off runs with --record, which end
-SIGNOFF FAIL. Its flow files are those of commit de80587. It lacks, in both steppings:
+Run 59 is the layout of this RTL with every repair and A0's figure of record
+(runs/r59_layout.rst): A0 from an empty build folder to GDS in 4 h 34 min at twelve threads, its
+stages through detailed routing at commit 9c5e269 and the ECO rounds, the route check and the
+finish at the flow files of commit 6323179; B0 on its final database, with B0's route check; the
+hand-off views of both, each abstract checked against the keep-out; the base-layer comparison
+(all 27 layers through li1 match); and A0's sign-off with --record, which ends SIGNOFF FAIL. B0's
+sign-off has not run on run 59, so B0's figures of record are still run 55's, a layout of the RTL
+before commit 08eb147 that carries the row-change fault; run 59's B0 database awaits its
+sign-off.
 
-- the GFEC list-queue repair (commit 08eb147): run 55's A0 and B0 carry the row-change fault;
-- the clock balancing's tap floor (commit d342a3b), the third ECO round (commit 7927183) and the
-  cap on the ECO routes' passes (commit 77d2adc);
-- the route check before the finish (commit 1525850, below), so the last ECO round's route went
-  to GDS untimed, with the detour that costs 15.507 ns of setup at ss.
+The route check (commit 1525850) found 12 detours that break timing in the third ECO round's
+route, among them u_frame_buffer.decode_sum[6]'s D net at 3,096 um for a 174 um route before
+(-6.760 ns at ss on the check's own extraction), routed them again inside their pins' boxes and
+passed the result at -0.465 ns. B0's route check passed at -0.465 ns with one detour that meets
+timing.
 
-The figures of the table below are run 55's. The layout of this RTL with every repair, run 59, is
-under way from synthesis (runs/r59_layout.rst); its stages through detailed routing run at commit
-9c5e269 and the rest at the flow files of commit 1525850.
-
-A0's sign-off (run 55) passed 20 checks, among them rtl 6 of 6 and crossings 6 of 6, and it meets
-hold at every corner (+0.037 ns at tt) and the clock tree's port skew (0.496 ns against 0.5 at ss).
-It misses setup by 15.507 ns at ss on 56 endpoints (43.86 ns in all) and by 2.391 ns at tt on one,
-u_frame_buffer.decode_sum[6], whose D net the second and last ECO round routed 2,843 um for two
-pins 65 um apart. The other misses are the clock slew at tt (495 ps on 40 clock pins), slew and
-capacitance limits on detoured nets, and routing, the deck, LVS and antennas, most of them at the
-list RAM's north-west corner and over frame-buffer macros 7 and 3, where routing sent nets across
-the macros.
+A0's sign-off (run 59) passed 22 checks, among them rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 and
+crossings 6 of 6, and meets hold at every corner (+0.046 ns at ff) and setup at tt (+3.713 ns). It
+misses setup at ss by 0.465 ns on 54 endpoints (14.6 ns in all; the RS solver's discrepancy chain,
+u_rs_solver.lambda[59] to previous[18]), within the 6.816 ns stated for run 52, and the port skew
+at ss by 0.131 ns (0.631 ns at u_rs_corrector.queue_entry[1343], not traced). The other misses are
+the clock slew at tt (304 ps on 33 clock pins), slew and capacitance limits (121 and 69 pins at
+ss), and routing, the deck, LVS and antennas, most of them at the list RAM's north-west corner and
+over the frame-buffer macros, where routing sent nets across them.
 
 B0's sign-off (run 55) passed 21 checks, among them frozen 6 of 6, equiv 6 of 6 and rtl 6 of 6
-against the patched RTL, and crossings 6 of 6, and the base layers match A0's. It carries A0's
-misses, and adds one routing fault, one short and one LVS short where a rewired net (net5100) meets
-A0's held wires by u_rs_corrector.codeword_solved_count[55], three of the ECO's nets over the
-antenna ratio in place of one of A0's, and one port without an input buffer (s_axi_wdata[4], which
-the ECO now reads). Every miss of both steppings stands in signoff/pending under the check and item
-that it fails.
+against the patched RTL, and crossings 6 of 6, and the base layers matched A0's. It carried run
+55's A0 misses (setup -15.507 ns at ss, from the detour that the route check now repairs), and
+added one routing fault, one short and one LVS short where a rewired net (net5100) met A0's held
+wires, three of the ECO's nets over the antenna ratio in place of one of A0's, and one port without
+an input buffer (s_axi_wdata[4], which the ECO reads). Every miss stands in signoff/pending under
+the check and item that it fails: A0's rows are run 59's, B0's run 55's.
 
-| Target | Specification | A0 (run 55) | B0 (run 55) | Status |
+| Target | Specification | A0 (run 59) | B0 (run 55, the RTL before 08eb147) | Status |
 |---|---|---|---|---|
 | Client throughput | at least 2.665 Gb/s | 2.666 Gb/s (bench workload) | 2.666 Gb/s | met |
 | GFEC latency | at most 2,560 cycles | 2,048 cycles (bench) | 2,048 cycles | met |
@@ -70,31 +71,30 @@ that it fails.
 | Bench runs | all pass | 16 of 16; gatesim 24 of 24 on the synthesized and final netlists | 16 of 16; gatesim 24 of 24 | met |
 | Line and branch coverage | at least 90% | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 in control (85%) | 30 of 30, 17 of 20 in control (85%) | met |
-| Planned size | about 37,000 cells | 101,144 cells at synthesis, 1.59 mm2 of cells after routing | A0's | corrected in the plan (Size) |
-| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 93,135 logic cells of 101,144 at synthesis | A0's cells | met |
+| Planned size | about 37,000 cells | 102,798 cells at synthesis, 1.62 mm2 of cells after routing | 101,144 cells at synthesis (run 55's A0) | corrected in the plan (Size) |
+| Size ceiling | 111,000 logic cells (1.5 x 74,000) | 94,730 logic cells of 102,798 at synthesis | run 55's A0 cells | met |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2 | A0's outline (frozen) | met |
 | Starting utilization | 45% | 47.5% at the floorplan (100 and 80 um channels in the stack) | A0's | above the target: channels widened for routing |
-| Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%; no cell, row, pin or wire below met5 in the final database | the same on B0's final database | met |
+| Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%; the abstract holds no pin or obstruction inside it (run 59); no cell, row, pin or wire below met5 in run 55's final database (the floorplan script by hand, not repeated on run 59's) | the same on run 55's B0 database; run 59's B0 abstract passes | met |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | A0's pins (frozen) | met |
 | Spare groups | about 2%, within 100 um | 268 groups, 2.58% of the instances at placement, in every row with the stack's channels; farthest placeable point 100.5 um | 33 spare gates used of 2,144, in 14 groups, the farthest 180.8 um from the pins that it joins | open: 100.5 um, listed |
-| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -15.507 ns, 56 endpoints, 43.86 ns in all (u_frame_buffer.decode_sum[6], detoured by the last ECO route); -2.391 ns at tt on that endpoint | -15.507 ns, as A0 | open: worse than the -6.816 ns at ss (met at tt) stated for run 52 |
-| Hold | no violation at any corner | +0.064 ns at ss, +0.037 at tt, +0.050 at ff | +0.063 ns at ss, +0.037 at tt, +0.050 at ff | met |
-| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.496 ns at ss (0.594 against 1.2 in shift); clock slew 495 ps at tt (40 of 25,822 clock pins) | as A0 (tree unchanged) | open: clock slew |
+| Setup at ss, 1.60 V, 100 C | WNS 0 at 12.003 ns with 360 ps uncertainty | -0.465 ns, 54 endpoints, 14.6 ns in all (u_rs_solver.lambda[59] to previous[18]); +3.713 ns at tt | -15.507 ns (run 55's detour of decode_sum[6]) | open: A0 within the -6.816 ns stated for run 52, B0 worse until its sign-off on run 59 |
+| Hold | no violation at any corner | +0.151 ns at ss, +0.051 at tt, +0.046 at ff | +0.063 ns at ss, +0.037 at tt, +0.050 at ff | met |
+| Clock tree | port registers within 500 ps of the mean, clock slew at most 150 ps | port skew 0.631 ns at ss (u_rs_corrector.queue_entry[1343]); clock slew 304 ps at tt (33 of 26,334 clock pins) | port skew 0.496 ns at ss; clock slew 495 ps at tt (40 of 25,822 clock pins) | open: port skew (A0), clock slew |
 | Equivalence, structure | sign-off checks pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 | equiv 6 of 6 against the patched RTL, structure 7 of 7, gatesim 24 of 24 | met |
 | Crossings | sign-off's crossings check | 6 of 6 | 6 of 6 | met |
 | RTL against netlist | sign-off's rtl check | 6 of 6 | 6 of 6 against the patched RTL | met |
 | Scan | 16 chains, axi_clk flops alone | 14 chains of 1,711 flops, one of 1,702 and one of 161, all shift in simulation (CI, commit d95c80f, netlist of global placement) | A0's chains | met |
 | No unknown control output after reset | four-state simulation | none, on the synthesized netlist (CI) | not run on B0 | met on A0 |
-| Signals on met1 to met4 | global route without overflow | 3,893 tracks over (run 55's global route) | A0's | open: routing |
-| Static IR drop | at most 3% per rail | 9.54 mV (0.53%) on VPWR and 9.32 mV (0.52%) on VGND, met5 straps fed at the block's edges, 225.3 mW from the bench workload | 9.54 mV (0.53%) | met |
-| DRC, LVS, antennas | clean | 898 routing faults by the router's checker and 172 shorts, 225 by the deck, 16 LVS shorts and 1,407 wires at the SRAMs' inner metal, 1,249 antenna nets | 899 routing faults and 173 shorts, 225 by the deck, 17 LVS shorts and A0's 1,407 wires, 1,251 antenna nets | open |
-| Metal-only B0 | only met1 and above change | - | frozen check PASS (6 of 6); base layers PASS on all 27 layers through li1 | met |
+| Signals on met1 to met4 | global route without overflow | 3,340 tracks over (run 59's global route) | 3,893 tracks over (run 55) | open: routing |
+| Static IR drop | at most 3% per rail | 11.17 mV (0.62%), met5 straps fed at the block's edges, 230.2 mW from the bench workload | 9.54 mV (0.53%) | met |
+| DRC, LVS, antennas | clean | 956 routing faults by the router's checker and 158 shorts, 607 by the deck, 18 LVS shorts and 2,914 wires at the frame-buffer macros' inner met1, 1,254 antenna nets | 899 routing faults and 173 shorts, 225 by the deck, 17 LVS shorts and 1,407 wires at the SRAMs' inner metal, 1,251 antenna nets | open |
+| Metal-only B0 | only met1 and above change | - | frozen check PASS (6 of 6, run 55); base layers PASS on all 27 layers through li1 (run 55, and run 59's B0 against its A0) | met |
 
-The figures are from run 55's sign-off runs unless the row names another source. The floorplan
-script ran on run 55's global placement and final database by hand (flow/dump_layout.tcl and
-scripts/check_floorplan.py), and its keep-out and pin checks on B0's final database; the scan shift
-and the four-state check are CI's, on the same RTL. `signoff run --early` on the placed database
-passes its checks (lock, sdc, constrained, exceptions, taps) in CI.
+The A0 figures are from run 59's sign-off run and the B0 figures from run 55's, unless the row
+names another source. The scan shift and the four-state check are CI's, on the same RTL. `signoff
+run --early` on the placed database passes its checks (lock, sdc, constrained, exceptions, taps)
+in CI.
 
 ## Layout of the repository
 
@@ -189,7 +189,10 @@ recorded run. From a clean checkout the flow part took 2 h 54 min at twelve thre
 steppings with their views and checks (run 48). Run 55 at twelve threads took 2 h 02 min in
 detailed routing, 1 h 36 min for the first ECO round and 1 h 36 min for the second with the
 finish; B0 took 27 minutes at three threads. Each sign-off run takes about 40 to 90 minutes
-(run 55: 85 for A0 and 90 for B0, each beside other jobs).
+(run 55: 85 for A0 and 90 for B0, each beside other jobs). Run 59 took 4 h 34 min from an empty build
+folder to GDS at twelve threads (1 h 14 min in detailed routing, 2 h 15 min for the three ECO
+rounds, the route check and its repair), B0 26 minutes at three threads, and A0's sign-off 55
+minutes at twelve cores (-j 12).
 A sign-off run needs up to about 23 GB, so two cannot run side by side on a 48 GB machine. Each
 OpenROAD stage uses eight threads, or FECRX_THREADS where two runs share the machine; the runs
 table's records say which.
@@ -215,18 +218,15 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
 
 ## Open
 
-- Setup at ss: run 55, the last finished layout, misses by 15.507 ns on 56 endpoints, against the
-  6.816 ns (39 endpoints; met at tt) stated for run 52 before the repairs. Its second and last ECO
-  round upsized u_frame_buffer.decode_sum[6], and that round's route detoured the register's two
-  nets by 2.8 mm and 2.6 mm over the stack; 13 of the misses follow from them. Such a route now
-  goes to the finish only after the route check (commit 1525850): the last ECO round's route is
-  timed on its own extraction, and a net that it lengthened twice over and 200 um, whose driver
-  fails setup or whose pins break a slew or capacitance limit, is routed again inside its pins' box
-  and checked again, or the run stops; B0's route is checked against A0's lengths and stops the
-  run on such a detour. No layout has run the check yet (run 59 is under way). The long way is
-  the incremental global router's: the repaired nets' guides already take it, at the west mouth of
-  the row channel between macros 3 and 6 (runs/r56_third_eco_round.rst); why the router finds no
-  way through that mouth has not been traced.
+- Setup at ss: A0 misses by 0.465 ns on 54 endpoints (run 59), on the RS solver's discrepancy
+  chain (u_rs_solver.lambda[59] to previous[18]); B0's figure of record is
+  run 55's -15.507 ns until B0's sign-off runs on run 59's database. The ECO rounds' routes detour
+  nets at the west edge of frame-buffer macro 3 and the west mouth of the row channel between
+  macros 3 and 6 (run 59: decode_sum[6] 3,096 um for 174 before, decoded_row[3] to [7]); the route
+  check repairs those that break timing before the finish, and the earlier rounds repair on their
+  extraction. Why the incremental global router finds no way through that mouth has not been
+  traced (runs/r56_third_eco_round.rst).
+- Port skew at ss: 0.631 ns against 0.5 at u_rs_corrector.queue_entry[1343] (run 59), not traced.
 - Routing across the macros. The global router sends nets across the SRAMs where the channels round
   them are full, and the detailed router, which keeps to the guides, leaves its violations there.
   The nets cross because their pins stand on both sides of a macro: the placer counts bounding
@@ -234,16 +234,16 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   pins (runs/r53_global_route_iterations.rst traces examples). In run 55's final database 177
   signal nets run more than 1 mm longer than their pins' half perimeter. Keeping each macro's
   write-back and readout logic on one side of it, or more room in the channels, has not been
-  tried. At run 55's sign-off that is 898 routing faults and 172 shorts (212 of the faults in the
-  100 um square at the list RAM's north-west corner, where its port-0 pins meet the west strip, 220
-  over and beside the list RAM, 139 over frame-buffer macro 7 and 118 over macro 3), 225 violations
-  by the deck, 16 LVS shorts (one of them joins VPWR and VGND) and 1,407 wires at the SRAMs' inner
-  metal.
-- Clock tree: clock slew of 495 ps against 150 at tt on 40 clock pins (run 55).
-- Slew and capacitance: 191 and 75 pins over at ss, mostly on the detoured nets.
-- Antennas: 1,249 nets. The route and ECO stages repair them only on a route without violations,
+  tried. At run 59's sign-off that is 956 routing faults by the router's checker and 158 shorts,
+  607 violations by the deck, 18 LVS shorts (one joins VPWR and VGND) and 2,914 wires at the
+  frame-buffer macros' inner met1, most of them at the list RAM's north-west corner and over the
+  frame-buffer macros; one short (decoded_address[10] to decoded_row[7], at the west mouth of the
+  channel between macros 3 and 6) lies where the route check's repair routed decoded_row[7].
+- Clock tree: clock slew of 304 ps against 150 at tt on 33 clock pins (run 59).
+- Slew and capacitance: 121 and 69 pins over at ss (run 59).
+- Antennas: 1,254 nets (run 59). The route and ECO stages repair them only on a route without violations,
   which no run has reached.
-- B0 carries A0's misses. Its own are one routing fault, one short and one LVS short where the
+- B0 (run 55) carries run 55's A0 misses. Its own are one routing fault, one short and one LVS short where the
   rewired net5100 meets A0's held wires by u_rs_corrector.codeword_solved_count[55], three of the
   ECO's nets over the antenna ratio, and s_axi_wdata[4], an unread input in A0 and so without an
   input buffer, which the ECO's spare mux now reads directly. All are listed in signoff/pending.
