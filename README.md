@@ -134,7 +134,9 @@ it runs the GFEC row-change sweep (`make gfec-row-sweep`, below).
 The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
 than failed, and fails on such a row under which nothing misses. CI passed in 52 minutes on a
 clean clone of commit de80587. With the sweep, `make ci` passed on a clean clone of commit b20f93c
-in 94 minutes, at three OpenROAD threads and three sweep jobs beside a layout run.
+in 94 minutes, at three OpenROAD threads and three sweep jobs beside a layout run. With the route
+check's cases, `make ci` passed on a clean clone of commit 6fdc105 in 56 minutes at three threads
+and three sweep jobs, beside run 59.
 
 `make gfec-row-sweep` builds the top-level bench with Verilator outside the sign-off, on the A0 RTL
 and on the B0 RTL (build/b0), each at LOCATORS 6 and 8 (a copy of the RTL with the parameter's
