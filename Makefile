@@ -45,6 +45,7 @@ FORCE:
 .PHONY: release b0-sources b0 gfec-row-sweep handoff handoff-a0 handoff-b0 clock-report congestion-probe supply-sources ci xcheck xcheck-cases \
         scan-check scan-check-cases base-layer-check base-layer-cases b0-hold-cases abstract-cases synth scan floorplan pdn global place cts grt route \
         final views eco check detour-repair b0-route-check ci-flow ci-checks route-check-cases \
+        macro-drc b0-macro-drc macro-drc-cases \
         check-floorplan-cases timing-reports image signoff clean
 
 synth: $(BUILD)/synth.v
@@ -360,6 +361,38 @@ base-layer-check:
 	@test -f $(B0)/flow/final.gds || (echo "FAIL base layers: no B0 GDS at $(B0)/flow/final.gds" && false)
 	$(PYTHON_EXE) scripts/compare_base_layers.py $(BUILD)/final.gds $(B0)/flow/final.gds --top fecrx
 
+# The PDK's deck on each SRAM's area with the SRAM's own layout, which the sign-off's drc takes as
+# a black box: a top-level via or wire over a macro breaks the kit's rules against the macro's
+# inner shapes. Rows macro_drc.RULE (A0) and macro_drc_b0.RULE (B0) in signoff/pending are open.
+MACRO_DRC_JOBS ?= 3
+macro-drc:
+	$(PYTHON_EXE) scripts/macro_drc.py $(BUILD)/final.gds --top fecrx --out build/macro_drc/a0 --jobs $(MACRO_DRC_JOBS)
+
+b0-macro-drc:
+	$(PYTHON_EXE) scripts/macro_drc.py $(B0_BUILD)/final.gds --top fecrx --out build/macro_drc/b0 --key macro_drc_b0 \
+	    --jobs $(MACRO_DRC_JOBS)
+
+macro-drc-cases:
+	@rm -rf build/macro_drc_cases && mkdir -p build/macro_drc_cases
+	$(PYTHON_EXE) tests/macro_drc/make_cases.py build/macro_drc_cases
+	@failed=0; \
+	while read -r case pending expected rules; do \
+	    case "$$case" in ''|'#'*) continue;; esac; \
+	    if [ "$$pending" = "-" ]; then pending=/dev/null; else pending=tests/cases/macro_drc/$$pending; fi; \
+	    out=build/macro_drc_cases/$$case-$$(basename $$pending .pending); \
+	    $(PYTHON_EXE) scripts/macro_drc.py build/macro_drc_cases/$$case.gds --top fecrx --out $$out \
+	        --pending $$pending --jobs 1 --threads 1 > $$out.out 2>&1; \
+	    status=$$?; \
+	    named=$$(sed -n 's/^\(FAIL\|OPEN\) \([^ ]*\): .*/\2/p' $$out.out | grep -v '^macro$$' | sort | tr '\n' ' ' | sed 's/ $$//'); \
+	    if [ $$status -eq $$expected ] && [ "$$named" = "$$rules" ]; then \
+	        echo "PASS $$case ($$pending): exit $$status$${named:+, $$named}"; \
+	    else \
+	        echo "FAIL $$case ($$pending): exit $$status, rules '$$named', expected exit $$expected, rules '$$rules'"; \
+	        cat $$out.out; failed=1; \
+	    fi; \
+	done < tests/cases/macro_drc/expected.txt; \
+	exit $$failed
+
 base-layer-cases:
 	$(PYTHON_EXE) tests/base_layers/make_cases.py build/base_layers
 	@failed=0; \
@@ -439,6 +472,7 @@ ci:
 	$(MAKE) b0-hold-cases
 	$(MAKE) abstract-cases
 	$(MAKE) route-check-cases
+	$(MAKE) macro-drc-cases
 	$(MAKE) gfec-row-sweep
 
 # The whole sign-off from a clean build, then the project's own checks: floorplan and spare grid,
@@ -461,6 +495,8 @@ signoff:
 	$(MAKE) b0 handoff-b0 || status=1; \
 	signoff run signoff/fecrx_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0 || status=1; \
 	$(MAKE) base-layer-check || status=1; \
+	$(MAKE) macro-drc || status=1; \
+	$(MAKE) b0-macro-drc || status=1; \
 	exit $$status
 
 release:
