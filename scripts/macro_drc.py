@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import os
 import pathlib
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -22,6 +23,10 @@ AS_METAL.update({
 
 class InputError(Exception):
     pass
+
+
+def file_name(name):
+    return re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
 
 
 def draw_as_metal(layout):
@@ -176,22 +181,24 @@ def main():
                 continue
             if instance.is_regular_array():
                 raise InputError(f"macro {instance.cell.name} is placed as an array")
-            name = f"{instance.cell.name}_{len(windows)}"
+            # The flow's stream-out keeps each instance's name as property 1.
+            name = str(instance.property(1) or f"{instance.cell.name}_{len(windows)}")
             macro_box = instance.dbbox()
             window = macro_box.enlarged(args.margin, args.margin)
             # The cut leaves out every instance of the macro's cell but the one cut round.
             for other in top.each_inst():
                 if other.cell_index == instance.cell_index and other != instance and other.dbbox().touches(window):
                     raise InputError(f"two instances of {instance.cell.name} within {args.margin:g} um of each other")
-            cut_window(layout, top, instance, window, out / f"{name}.gds")
+            cut_window(layout, top, instance, window, out / f"{file_name(name)}.gds")
             windows.append((name, macro_box, window))
         if not windows:
             raise InputError(f"no instance of {args.cells} in {top.name}")
 
         def judge(entry):
             name, _, window = entry
-            run_deck(args.deck, out / f"{name}.gds", out / f"{name}.lyrdb", out / f"{name}.log", args.threads)
-            return read_markers(out / f"{name}.lyrdb", window)
+            stem = out / file_name(name)
+            run_deck(args.deck, f"{stem}.gds", f"{stem}.lyrdb", f"{stem}.log", args.threads)
+            return read_markers(f"{stem}.lyrdb", window)
 
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             found = list(pool.map(judge, windows))
@@ -215,7 +222,7 @@ def main():
     opened = 0
     for rule, entries in sorted(by_rule.items()):
         name, box = entries[0]
-        detail = f"{len(entries)} markers, the first at ({box.center().x:.3f}, {box.center().y:.3f}) in {name}'s window"
+        detail = f"{len(entries)} markers, the first at ({box.center().x:.3f}, {box.center().y:.3f}) in the window of {name}"
         if rule in listed:
             listed[rule] = True
             opened += 1
