@@ -106,7 +106,7 @@ in CI.
 | tests/ | model tests, unit benches, the four-state and scan shift benches, models of the kit cells that the RTL names for the row-change sweep, and the checks' bad cases |
 | constraints/ | SDC for the functional modes and scan shift |
 | flow/ | Yosys and OpenROAD scripts, one file a stage, driven by the Makefile |
-| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, the DEF hold and splice of the B0 route, a report of routed nets that detour (net_detours.py), the route check's decision (route_check.py), and the GFEC row-change sweep (gfec_row_sweep.sh) |
+| scripts/ | floorplan, spare-grid, scan-length and base-layer checks, the ABC cell-cost Liberty writer, the DEF hold and splice of the B0 route, a report of routed nets that detour (net_detours.py), the route check's decision (route_check.py), the PDK's deck on the SRAMs' areas (macro_drc.py), and the GFEC row-change sweep (gfec_row_sweep.sh) |
 | eco/ | the B0 stepping's changes to the RTL and testbench, as patches to a copy |
 | signoff/ | sign-off configurations of A0 and B0 and the specification's limits |
 | doc/ | specification (plan), interface, integration notes, design review |
@@ -129,8 +129,9 @@ the synthesized netlist and the scan shift through every chain, each with its ba
 base-layer comparison's cases, the cases of the B0 routing script's splice (`make
 b0-hold-cases`: it must stop on a routed net that has vias but no wires), those of the
 abstract's check (`make abstract-cases`: an obstruction and a pin inside the keep-out must fail)
-and those of the route check (`make route-check-cases`, below). Last
-it runs the GFEC row-change sweep (`make gfec-row-sweep`, below).
+those of the route check (`make route-check-cases`, below) and those of the macro deck check
+(`make macro-drc-cases`, below). Last it runs the GFEC row-change sweep (`make gfec-row-sweep`,
+below).
 The floorplan script takes a miss listed in signoff/pending under floorplan.NAME as open rather
 than failed, and fails on such a row under which nothing misses. CI passed in 52 minutes on a
 clean clone of commit de80587. With the sweep, `make ci` passed on a clean clone of commit b20f93c
@@ -148,6 +149,21 @@ gfec_row_sweep test, which is not one of the twelve runs that design.json lists,
 unless every seed ends with BENCH PASS. On the RTL before commit 08eb147 it failed 32 of the 144
 seeds at LOCATORS 6, every one with k of 5 or 7 and m of 1 or more (run 57,
 runs/r57_row_change_sweep.rst); at commit a4e8c85 all four passed 144 of 144.
+
+`make macro-drc` runs the PDK's KLayout deck (sky130A_mr.drc with its front-end, back-end and grid
+rules) on the area of each SRAM in A0's GDS, 5 um round the macro, with the macro's own layout in
+place and pin and fill shapes counted as metal (scripts/macro_drc.py); `make b0-macro-drc` does the
+same on B0's. The sign-off's drc takes the kit's SRAMs as black boxes, so it cannot see a top-level
+via or wire that breaks the kit's rules against a macro's inner shapes; this check stands in for
+it there. Each broken rule fails unless signoff/pending lists it as macro_drc.RULE (B0:
+macro_drc_b0.RULE), and such a row under which nothing breaks fails too. A marker that reaches
+beyond the 5 um margin involves top-level shapes alone, which the sign-off's own deck run sees, and
+is not counted. Both SRAMs alone, with their pin shapes as metal, give no marker (about 2 minutes
+each). Its cases (`make macro-drc-cases`) are small layouts built at test time round a stand-in
+macro cell: a top-level via 0.10 um from a macro via must fail via.2, a met2 pin shape 0.10 um from
+the macro's met2 must fail m2.2, and met1 fill 0.05 um from its met1 must fail m1.2; a clean
+layout and a spacing fault beyond the margin must pass, a listed fault must be open, a listed row
+without a fault must fail, and a layout without a macro and a missing file must fail as unread.
 
 `make base-layer-check` compares the B0 GDS (build/b0/flow/final.gds) with A0's (build/flow/final.gds),
 flattened, on every layer through li1 that the PDK's KLayout layer table names, and fails on any
