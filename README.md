@@ -37,7 +37,7 @@ B0's route check; the hand-off views of both, each abstract checked against the 
 base-layer comparison (all 27 layers through li1 match); the macro deck check on both GDS; and both sign-offs with --record, each of which ends SIGNOFF FAIL.
 
 Since run 61 the flow has changed in three places, for the routing faults at the list RAM and at
-the frame-buffer macros' pin edges (commit after d4373df): global placement no longer holds the
+the frame-buffer macros' pin edges (commit 9d3182c): global placement no longer holds the
 list RAM's north-edge pin cells at a point without rows (the legalizer had packed them into the
 corner at the north channel's mouth), a soft blockage keeps global placement out of the list
 RAM's 40 um west channel, and the power grid's met4 straps stop 6 um short of the SRAMs' pin
