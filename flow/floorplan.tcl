@@ -234,10 +234,8 @@ cut_rows [expr {[$list_box xMin] - round($microns)}] [expr {[$list_box yMin] - r
 
 # The west channel, counted in the placeable area below, is a soft blockage: the rows run on to the
 # macro so that the list RAM's west pins (port 0's address and controls) keep their cells near, but
-# global placement leaves the channel to the wires. Without it (run 61) the placer packed port 0's
-# registers at 90 to 96% of the area into the 40 um beside the macro's north-west corner, where the
-# north channel's 70 pin nets leave the logic, and the detailed router left 130 shorts and spacing
-# faults there and 109 at the south-west corner, 239 of its 248.
+# global placement leaves the channel to the wires that leave the north channel's 70 pin nets and
+# the west pins; cells packed there leave the detailed router no room at the macro's corners.
 create_blockage -soft -region [list [expr {$list_llx - $channel_outer}] [expr {[$list_box yMin] / double($microns) - $channel_outer}] \
     [expr {$list_llx - 1.0}] $core_ury]
 

@@ -191,10 +191,9 @@ foreach sram [$block getInsts] {
                 set y [expr {[$box yMax] + $edge_gap}]
             }
         }
-        # A hold point outside every row, in the list RAM's north channel, is no hold: the
-        # legalizer put all of port 0's cells into the rows at the channel's mouth, where run 61
-        # packed 90 to 96% of the area beside the macro's corner and routing failed. Those cells
-        # are left to the placer, which spreads them west of the list RAM's west channel.
+        # A hold point outside every row (the list RAM's north channel) is no hold: the legalizer
+        # would move all such cells into the rows at the channel's mouth, beside the macro's corner,
+        # where their wires could not be routed. They are left to the placer.
         if {![on_row $x $y]} {
             incr unheld [llength $cells]
             continue

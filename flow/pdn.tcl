@@ -24,11 +24,10 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 # Strap ends at the SRAMs' pin edges
 # The SRAMs' signal pins are met4 stubs along their top and bottom edges, whose way out is up on
-# met4. A core met4 strap cut at the macro grid's 2 um halo ended 3 um from the edge, over or
-# beside some of them: run 61's router left a short or spacing fault at eight such pins
-# (frame-buffer macros 3, 4, 6 and 7). While the grid is built, a met4 obstruction 6 um deep along
-# each of those edges stops the straps short of it; it is removed afterwards, so that the pins'
-# wires may use the strip.
+# met4. A core met4 strap cut at the macro grid's 2 um halo would end 3 um from the edge, over or
+# beside some of them, and short or crowd their wires. While the grid is built, a met4 obstruction
+# 6 um deep along each of those edges stops the straps short of it; it is removed afterwards, so
+# that the pins' wires may use the strip.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set strap_clearance [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
