@@ -129,12 +129,16 @@ Run    Commit    Stage reached                 WNS (ns)  TNS (ns)   Hold (ns)  O
                  the global route's guides,
                  hold at ss; ECO not reached)
 59     6323179   A0 sign-off (repaired RTL,    -0.465     -14.6      +0.046     3,340      956       1.62 mm2    r59_layout.rst
-                 08eb147; route check repaired
+                 08eb147; route check mended
                  12 detours); B0 built and
-                 route-checked, not signed off
+                 route-checked; no sign-off
 60     492a3c3   A0 to GDS again; macro deck   --         --         --         3,340      881       --          r60_macro_deck.rst
                  (607 markers); no sign-off
-61     d59ec3e   A0 from run 60's tree, guides  -0.484     -16.55     +0.045     3,340      236       1.62 mm2    r61_routes_off_macros.rst
-                 round the SRAMs; B0; both
-                 sign-offs
+61     d59ec3e   A0 from run 60's tree,        -0.484     -16.55     +0.045     3,340      236       1.62 mm2    r61_routes_off_macros.rst
+                 guides round the SRAMs; B0;
+                 both sign-offs
+62     b37eb58   A0 to GDS; list RAM corners   -0.738     -2.953     -0.054     5,140      368       1.63 mm2    r62_list_ram_corners.rst
+                 cleared (9d3182c); A0
+                 sign-off; B0 stopped at its
+                 route check
 =====  ========  ============================  ========  =========  =========  =========  ========  ==========  ===================================

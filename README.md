@@ -36,13 +36,23 @@ the keep-out and the port-register move at the clock balancing; B0 on its final 
 B0's route check; the hand-off views of both, each abstract checked against the keep-out; the
 base-layer comparison (all 27 layers through li1 match); the macro deck check on both GDS; and both sign-offs with --record, each of which ends SIGNOFF FAIL.
 
-Since run 61 the flow has changed in three places, for the routing faults at the list RAM and at
-the frame-buffer macros' pin edges (commit 9d3182c): global placement no longer holds the
-list RAM's north-edge pin cells at a point without rows (the legalizer had packed them into the
-corner at the north channel's mouth), a soft blockage keeps global placement out of the list
-RAM's 40 um west channel, and the power grid's met4 straps stop 6 um short of the SRAMs' pin
-edges. Run 62 lays A0 out with them; until its figures stand here, run 61's are the figures of
-record, and they do not describe the flow at head.
+The flow at head differs from run 61's in three places (commit 9d3182c), for the routing faults
+at the list RAM and at the frame-buffer macros' pin edges: global placement no longer holds the
+list RAM's north-edge pin cells at a point without rows, a soft blockage keeps global placement
+out of the list RAM's 40 um west channel, and the power grid's met4 straps stop 6 um short of the
+SRAMs' pin edges. Run 62 (runs/r62_list_ram_corners.rst) laid A0 out with that flow (commit
+b37eb58) to GDS and signed it off with --record; B0's build on it stopped at B0's route check (a
+detour of u_regs.status_read_select, 275.8 um for 45.8, over the slew and capacitance limits), so
+run 62 has no B0 database, GDS, views or sign-off. Run 62 cleared both corners of the list RAM
+(no router fault or macro deck marker there), and of run 61's twelve met4 faults at the stack's
+top edges one is left (at macro 4), but its global route overflowed by 5,140 tracks against 3,340 and the router's faults
+gathered at two other macro corners: the west mouth of the row channel between frame-buffer
+macros 3 and 6, and macro 0's south-east corner. A0's sign-off of run 62 read 368 routing faults
+by the router's checker and 110 shorts, 58 by the deck, 16 LVS shorts, 1,369 antenna nets,
+setup -0.738 ns at ss, a hold miss of -0.054 ns at ff on 2 endpoints, and a clock slew of 413 ps
+on 91 pins; the macro deck check read 15 markers. Run 62 therefore does not replace run 61: run
+61 stays the last finished layout of both steppings and the source of every figure below and of
+signoff/pending and runs/signoff.csv, and those figures do not describe the flow at head.
 
 A0's sign-off passed 22 checks, among them rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24, crossings
 6 of 6 and the port skew (0.308 ns at ss, at u_rs_corrector.queue_entry[1343]), and meets hold at
@@ -76,7 +86,7 @@ the check and item that it fails, from run 61.
 | Planned size | about 37,000 cells | 102,798 cells at synthesis, 1.62 mm2 of cells after routing | A0's cells, with 22 spare gates rewired | corrected in the plan (Size) |
 | Size ceiling | 111,000 logic cells (1.5 x 74,000) | 94,730 logic cells of 102,798 at synthesis | A0's | met |
 | Outline | 3:2, 6.9 to 7.1 mm2 | 3,240 x 2,160 um, 7.00 mm2 | A0's outline (frozen) | met |
-| Starting utilization | 45% | 47.5% at the floorplan (100 and 80 um channels in the stack) | A0's | above the target: channels widened for routing |
+| Starting utilization | 45% | 48.4% at the floorplan (100 and 80 um channels in the stack; make ci-checks on run 62's global placement) | A0's | above the target: channels widened for routing |
 | Keep-out | about 8%, north-east, nothing below met5 | 1,035 x 542 um, 8.01%; run 61's global routes are kept out of it; the abstract holds no pin or obstruction inside it (run 61, A0 and B0); no cell, row, pin or wire below met5 in run 55's final database (the floorplan script by hand, not repeated since) | A0's | met |
 | Pin sides | line west, client east, AXI north | all 205 pin shapes on their sides | A0's pins (frozen) | met |
 | Spare groups | about 2%, within 100 um | 268 groups, 2.58% of the instances at placement, in every row with the stack's channels; farthest placeable point 100.5 um | 22 spare gates of 2,144 used by the ECO | open: 100.5 um, listed |
@@ -220,7 +230,9 @@ finish; B0 took 27 minutes at three threads. Each sign-off run takes about 40 to
 folder to GDS at twelve threads (1 h 14 min in detailed routing, 2 h 15 min for the three ECO
 rounds, the route check and its repair), B0 26 minutes at three threads, and A0's sign-off 55
 minutes at twelve cores (-j 12). Run 61 took 2 h 53 min at twelve threads from the clock tree to GDS (53 minutes
-in detailed routing), and A0's sign-off 50 minutes at twelve cores.
+in detailed routing), and A0's sign-off 50 minutes at twelve cores. Run 62 took 3 h 32 min from an
+empty build folder to GDS at twelve threads (47 minutes in detailed routing), and A0's sign-off 43
+minutes at ten cores.
 A sign-off run needs up to about 23 GB, so two cannot run side by side on a 48 GB machine. Each
 OpenROAD stage uses eight threads, or FECRX_THREADS where two runs share the machine; the runs
 table's records say which.
@@ -268,6 +280,15 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   lengthen the nets that they move (84 nets, 76.6 mm of met3 and met4 on run 60's global route,
   the longest a clock leaf at 2.7 mm), and the clock balancing does not see that length, since it
   measures the router's own routes.
+  The flow at head (run 62) clears the list RAM's corners but not the faults: its global route
+  overflows by 5,140 tracks, most of it over the frame-buffer macros and in the stack's channels,
+  and the router's faults gather at the west mouth of the row channel between frame-buffer macros
+  3 and 6 and at macro 0's south-east corner. Congestion probes of global placement (run 62's
+  record) read 1,481 tracks with run 61's floorplan, grid and placement scripts, 2,686 with run 62's
+  but without the soft blockage over the list RAM's west channel, and 7,795 with run 62's; why that
+  blockage raises the overflow over the stack has not been traced.
+- B0 on run 62's A0 stops at B0's route check (u_regs.status_read_select, 275.8 um for 45.8 um, over
+  the slew and capacitance limits): B0's flow has no repair of a detour of the ECO's route.
 - Clock tree: clock slew of 305 ps against 150 at tt on 41 clock pins (run 61).
 - Slew and capacitance: 113 and 67 pins over at ss (run 61).
 - Antennas: 1,244 nets (run 61). The route and ECO stages repair them only on a route without
