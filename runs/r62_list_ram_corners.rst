@@ -101,7 +101,16 @@ run 62's (commit b37eb58)                    7,795           5,665
 of 17, a counter's limit rather than wires; it is left out.) Each figure is one probe, and the
 cell area that run 62's placement puts into each channel of the stack differs from run 61's by
 less than 3,000 um2, so the probes show where the overflow grows with each change but not why.
-The soft blockage over the list RAM's west channel is the change with the largest effect.
+
+The second set was then carried on as a trial (not a flow run: its own folder, eight threads,
+place.tcl, cts.tcl and grt.tcl by hand) to the global route's first pass: setup at placement
+-0.048 ns, and at the global route 6,022 tracks of overflow (met1 1,505, met2 3,042, met3 1,096,
+met4 379), 3,240 of the report's 6,587 over the frame-buffer macros, 131 nets given guides round
+the SRAMs, and the first bins again at the row channel's west mouth ((950, 950) um, 68) and south
+of macro 0 ((1,600, 0) um, 61). Without the soft blockage the global route is no better than run
+62's 5,140, so the probes at global placement do not rank the changes; the trial was stopped
+during its clock balancing. What raised the overflow over the stack from run 61's 3,340 is not
+known.
 
 Sign-off of A0
 --------------
@@ -171,3 +180,13 @@ repairs must not worsen, A0's router faults (368 against 236), shorts (110 again
 violations (58 against 52) and antenna nets (1,369 against 1,244) rose, and a hold miss at ff
 appeared, while the LVS shorts (16 against 20), the macro deck markers (15 against 19) and the
 slew and capacitance misses fell. signoff/pending stays keyed to run 61.
+
+Not done
+--------
+
+The cause of the larger overflow over the stack and of the faults at the two stack corners was
+not found, and no second layout was made. B0's flow has no repair for a detour of the ECO's route,
+so B0 cannot yet be built on a layout whose ECO route detours like run 62's. The hold miss at ff
+on rd_data[27] was not repaired, since run 62 is not kept. ``make ci`` passed on this machine at
+commit 0757bf5 (four threads, build folder holding run 62's stages through global placement, not
+a clean clone).

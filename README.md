@@ -283,10 +283,10 @@ nets whose li1 vias differ from A0's for the B0 sign-off's [frozen] table
   The flow at head (run 62) clears the list RAM's corners but not the faults: its global route
   overflows by 5,140 tracks, most of it over the frame-buffer macros and in the stack's channels,
   and the router's faults gather at the west mouth of the row channel between frame-buffer macros
-  3 and 6 and at macro 0's south-east corner. Congestion probes of global placement (run 62's
-  record) read 1,481 tracks with run 61's floorplan, grid and placement scripts, 2,686 with run 62's
-  but without the soft blockage over the list RAM's west channel, and 7,795 with run 62's; why that
-  blockage raises the overflow over the stack has not been traced.
+  3 and 6 and at macro 0's south-east corner. A trial without the soft blockage over the list
+  RAM's west channel overflowed by 6,022 tracks at its global route (run 62's record), so that
+  blockage alone does not account for it; what raised the overflow over the stack has not been
+  traced.
 - B0 on run 62's A0 stops at B0's route check (u_regs.status_read_select, 275.8 um for 45.8 um, over
   the slew and capacitance limits): B0's flow has no repair of a detour of the ECO's route.
 - Clock tree: clock slew of 305 ps against 150 at tt on 41 clock pins (run 61).
